@@ -1,0 +1,817 @@
+QoS rate and delay accounting unit
+==================================
+
+The unit keeps the QoS accounts of the base-station scheduler, one logical
+channel at a time. For each feedback record it updates the averaged served
+rate, the GBR deficit and the tentative bytes of the channel, and it tells the
+allocation engine which two subbands suit the channel best and how many bytes
+the channel may be given. It is built in ASAP7 for core_clk at 1.1 GHz
+(909 ps) at the SS corner (0.63 V, 100 C).
+
+What the unit shows at its ports is given in the interface specification:
+ports, record formats, channel state, update rules, the order of requests that
+meet, resets and the address map. This document explains how the design meets
+it, and derives the sizes and margins of the implementation.
+
+The design
+----------
+
+The unit is one partition, ``qau_slice``, hardened once and placed eight
+times, and a top level, ``qau_top``. Each slice serves one cell carrier and
+holds 1,024 logical channels, which gives 8,192 channels for the unit. A slice
+takes one 80-bit feedback record in each core_clk cycle on its west edge and
+sends one 80-bit output record towards the allocation engine on its east edge
+ten cycles later. Nothing in the slice stalls, and the input has no ready
+signal. Every record that enters must leave on time.
+
+The top stacks the slices north to south, slice 0 in the south, and keeps its
+own logic in a strip along the south edge. The strip holds the global
+configuration decoder, the boost-curve registers and their broadcast to the
+slices, the slot-strobe crossing from tmg_clk, the served-byte and violation
+counters, and the reset synchronizers and distribution. The records do not
+pass through the strip. The feedback and output ports of slice K reach the
+top pins in the band of slice K through buffers only.
+
+A slice is estimated at 36,000 cells and 20 SRAM macros, and the strip at
+20,000 cells. The unit is then about 310,000 placed cells and 160 macros. The
+estimates will be corrected from the first synthesis.
+
+Slice pipeline
+--------------
+
+A record passes eleven register stages, one per core_clk edge. As in the
+interface specification, edge n is the edge at which the fb port registers
+capture the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - stage
+     - edge
+     - work
+   * - I
+     - n
+     - The fb port registers capture the record. The type is decoded and the
+       slot epoch is sampled. The channel is compared with the channels of
+       the state-writing records in A, O and U.
+   * - A
+     - n + 1
+     - The bank macros capture the read address, and the QoS macro the read
+       or write. The compare results are registered as the selects of the
+       forward mux at O and of the bypass at U, and the youngest match takes
+       precedence.
+   * - O
+     - n + 2
+     - The state operand is registered after the 8:1 bank mux and the forward
+       mux. The QoS entry is registered after its 4:1 mux.
+   * - U
+     - n + 3
+     - The updated state word is registered. When the record one place ahead
+       writes state for the same channel, the update takes the U result of
+       that record in place of the operand.
+   * - W
+     - n + 4
+     - The bank macros capture the write. W holds a copy of the U result for
+       forwarding, together with the QoS entry and the record fields that the
+       lanes need.
+   * - R
+     - n + 5
+     - The lane operands are registered at the lanes, after the wire that
+       fans them out along the slice. Each lane holds the log of its rate.
+       The log of the averaged rate, the delay log-ratio and the eligible
+       bytes are shared.
+   * - L
+     - n + 6
+     - The boost is looked up on the curve, and the weight of each lane is
+       registered.
+   * - T1
+     - n + 7
+     - First level of the top-two select, which finds the best two lanes of
+       each half.
+   * - T2
+     - n + 8
+     - Second level, which finds the best two lanes of the slice.
+   * - G
+     - n + 9
+     - The output record (ALLOC or QOS_RSP) and the st event are assembled
+       and carried towards the east and south edges.
+   * - E
+     - n + 10
+     - The al and st port registers.
+
+The output record and the st event of a record sampled at edge n leave in the
+cycle launched by edge n + 10. The latency is therefore 10 cycles in the
+slice, against a limit of 11. The top adds no register on the record path, and
+the latency from pin to pin is also 10, against a limit of 13. Two of the
+stages, R and G, are there for wire. R carries the operand from the band
+between the banks, where the update sits, to the lanes, which spread east
+along the slice. G carries the result from the select to the east edge and
+the st event to the south edge.
+
+Each stage holds one record for one cycle. A record makes one read of its
+bank at A, at most one write at W and one access to the QoS store at A. A bank
+macro has a read port and a write port, and a QoS macro serves one record per
+cycle. Two records therefore never contend for a macro, and the slice takes
+one record in each cycle.
+
+As an example, take a round of 1,024 back-to-back ACK and TENT records. The
+first is sampled at edge n and the last at edge n + 1,023, whose result is
+launched by edge n + 1,033. Counted from the first edge to the last,
+inclusive, as the limits count, the round takes 1,034 cycles, against 1,035
+in a slice and 1,037 from pin to pin. A 125 us slot then holds
+125,000 / (1,034 x 0.909), about 133 rounds.
+
+Two paths set the period. The first is the cycle from A to O. The
+clock-to-output of a bank macro is 218 ps in its typical-only view and 240 ps
+with the 10% derate that such a view takes (an estimate). The cycle also holds
+the wire from the farthest bank, about 80 um, a one-hot AND-OR bank mux and a
+two-input forward mux, whose selects are already registered. We estimate the
+cycle at 415 to 450 ps of the 909 ps. The second is the update loop from U
+through the bypass mux and the update back to U. It keeps about 10% of the
+period spare for the first ECO.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organization
+     - address
+   * - state banks
+     - fakeregfile_128x64
+     - 16
+     - 8 banks of two macros, one read and one write port, bit mask
+     - bank = channel[9:7], word = channel[6:0]
+   * - QoS store
+     - fakeram_256x128
+     - 4
+     - single port
+     - macro = channel[9:8], word = channel[7:0]
+
+A bank holds the 128-bit state word of each of its 128 channels, the low 64
+bits in one macro and the high 64 bits in the other. The two macros of a bank
+are always read and written together. The fields of the interface
+specification (section State of a channel) lie in the word as follows.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 34:0
+     - avg
+   * - 54:35
+     - deficit
+   * - 74:55
+     - tentative
+   * - 110:75
+     - cqi
+   * - 114:111
+     - tag
+   * - 127:115
+     - unused, written as zero
+
+A word of a QoS macro holds the QoS entry of one channel.
+
+.. list-table:: QoS entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - GBR
+   * - 39:20
+     - MBR
+   * - 55:40
+     - budget
+   * - 59:56
+     - shift
+   * - 62:60
+     - priority
+   * - 127:63
+     - unused, written as zero
+
+Each macro sits behind a wrapper, ``qau_sram_2p_128x64`` for the bank macros
+and ``qau_sram_1p_256x128`` for the QoS macros. Simulation uses behavioural
+models that we wrote, with the pins of the LEF views. The model of the register
+file in the kit has other ports, and both kit models OR a write into the
+stored word instead of replacing it. Neither can stand in for the macro.
+
+A read and a write of the same address of a bank macro in one cycle is
+undefined. Our model returns corrupted read data in that case, and the
+testbench then fails on any design that relies on the value. The pipeline
+meets this case only at distance 3 below, where the read data is not used.
+
+Forwarding
+----------
+
+A record reads its bank at edge n + 1 and writes its update at edge n + 4.
+A later record for the same channel that is sampled fewer than four cycles
+behind it would read stale data, and the slice forwards the new value to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - what the bank read of the later record returns
+     - where the new value comes from
+   * - 1
+     - stale, and the new value does not exist yet
+     - the bypass at the update input, from U
+   * - 2
+     - stale
+     - the forward mux at O, from U
+   * - 3
+     - undefined, because the write and the read share an edge
+     - the forward mux at O, from W
+   * - 4 or more
+     - the written value
+     - the bank
+
+Only records that write state count as a match: ACK, TENT, CSI, and a QOS_WR
+with the new-bearer bit set, whose update is an all-zero word. When several
+records ahead match, the youngest one wins. Its result was computed from the
+older ones and holds all their changes, while an older result would lack the
+change of the younger record.
+
+For example, take ACK, TENT, CSI and ACK records for channel 300 sampled at
+edges 100 to 103, followed by an ACK for the same channel at edge 104. The
+records at 101, 102 and 103 are at distances 3, 2 and 1 and all match. The
+last ACK takes the U result of the record at 103 through the bypass. The
+record at 100 is at distance 4 and has written its update at edge 104, in time
+for a read at edge 105. If the record at 103 were for another channel, the
+forward mux would take the result of the CSI from U, not that of the TENT
+from W.
+
+The QoS store is read and written at stage A by each record, in order. A
+record therefore sees all earlier QOS_WR records without forwarding.
+
+Channel state
+-------------
+
+The rules below are those of the interface specification (section Update),
+with the reasons for them and some examples.
+
+Slot epoch
+^^^^^^^^^^
+
+The slice counts slots in a 4-bit epoch that bc_slot advances. The epoch runs
+from 1 to 15 and skips 0, because tag 0 is reserved for cleared state, after
+reset and after a new-bearer write. Reset sets the epoch to 1. A GBR channel
+then tops up at its first visit after reset, without waiting for the first
+slot strobe.
+
+A record samples the epoch at I and carries it. At U the record compares its
+epoch with the stored tag. When they differ it makes the slot step once and
+writes its epoch into the tag. The bypass and the forward muxes carry the tag
+with the rest of the word, and records back to back across a slot strobe make
+the slot step only once.
+
+After fifteen slots without a visit the stored tag equals the epoch again,
+and the channel misses one slot step. A running round never allows this,
+because each round visits all channels and a slot holds about 130 rounds.
+
+Averaged rate
+^^^^^^^^^^^^^
+
+The averaged rate is in bytes per slot. The slot step decays it once for
+each slot in which the channel is visited (``avg - (avg >> s)``), and each ACK
+adds its acked bytes shifted (``a << (15 - s)``). The result is an
+exponential average with weight 2^-s on the newest slot. For example, a
+channel served 8,000 bytes in each slot at shift 3 reads 1,000 bytes per slot
+after the first slot, 1,875 after the second, 7,055 after sixteen and 7,962
+after forty.
+
+The field has 20 integer bits, because at shift 0 the average equals the
+bytes of the last slot and a single ACK can carry 2^20 - 1 bytes. It has 15
+fraction bits, as many as the largest shift. The term ``a << (15 - s)`` is
+then never shifted right, and even a 1-byte ACK at shift 15 moves the
+average. The field saturates at 2^35 - 1.
+
+GBR deficit and tentative bytes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A GBR channel (GBR not zero) is owed its GBR in each slot. The slot step adds
+the GBR to the deficit, and each TENT charges its allocated bytes against it.
+The deficit is charged when bytes are allocated, not when they are
+acknowledged, because each round of the slot would otherwise offer the same
+bytes again. Unmet GBR carries into the next slot, up to the saturation of
+the field at 2^20 - 1.
+
+Tentative bytes are the bytes allocated in the current slot. Each TENT adds
+to them, and the slot step clears them at the first visit of each slot. They
+count against the MBR only. Because they are cleared every slot, a block whose
+acknowledgement is lost holds the channel back for the rest of that slot at
+most.
+
+Eligible bytes
+^^^^^^^^^^^^^^
+
+Eligible bytes are the buffered bytes, capped by the MBR less the tentative
+bytes and, for a GBR channel, by the deficit (interface specification,
+section Outputs of ACK and TENT). Buffered bytes are those not yet allocated.
+An allocation shrinks them, and it is not counted twice.
+
+For example, a non-GBR channel has an MBR of 4,000 bytes and 50,000 bytes
+buffered. An ACK at the start of a slot gives eligible bytes of 4,000. When
+the allocator grants them, the TENT of 4,000 bytes sets the tentative bytes
+to 4,000. Its ALLOC and all later ones in that slot then offer 0 bytes. At
+the first visit of the next slot the tentative bytes are cleared and 4,000
+bytes are offered again. A GBR channel with a GBR of 3,000 bytes and the same
+MBR is offered at most 3,000 bytes in its first slot, and after a TENT of
+2,000 bytes at most 1,000 for the rest of that slot.
+
+Weights
+^^^^^^^
+
+Each of the SUBBANDS lanes turns the CQI of its subband into a weight. The
+rate of a CQI is the spectral efficiency of the 4-bit CQI table 1 of
+3GPP TS 38.214, *Physical layer procedures for data*, section 5.2.2.1, times
+1,024. The lane takes the base-2 logarithm of the rate, subtracts the
+logarithm of the averaged rate of the channel and adds the boost. The weight
+is thus the proportional-fair metric in the log domain, at 32 steps per
+octave. The RATE and MANT tables and the formula are given in the interface
+specification (section Outputs of ACK and TENT).
+
+The constant 1120 is 35 x 32. The logarithm of the largest averaged rate is
+1,119, and every non-zero CQI gets a weight of at least 1. CQI 0, with its
+weight of 0, always loses. The largest weight is 399 + 1,120 + 255 = 1,774,
+which fits the 11-bit field.
+
+For example, a channel whose averaged rate is 10,000 bytes per slot has a raw
+field of 327,680,000 and a logarithm of 904. On a subband with CQI 9
+(rate 2,464, logarithm 360) its weight is 360 + 1,120 - 904 = 576. A channel
+served 2,000 bytes per slot (logarithm 831) gets 649 on the same subband. The
+difference of 73 is about 32 log2(5).
+
+The RATE, MANT and CQI tables are constant case statements. A formal front end
+can infer such a statement as a ROM and represent it wrongly in the solver, as
+the discussion *Formal verification of state machine with SymbiYosys not
+giving expected results* shows. The equivalence proofs therefore map such
+ROMs to logic before the proof.
+
+Boost
+^^^^^
+
+The boost raises the weight of a channel whose head-of-line delay approaches
+or passes its delay budget. The delay ratio is taken in the log domain,
+``r = lg(d) - lg(b)``, and looked up on an eight-point step curve that the
+top writes to all slices (interface specification, sections Outputs of ACK
+and TENT, and Curve writes). The boost is that of the highest point whose
+threshold r reaches. The curve is normally written with thresholds rising
+with the point index, and points above the last one in use repeat it. A zero
+budget gives no boost.
+
+For example, a delay of 40 us against a budget of 20 us gives
+r = 170 - 138 = 32, one octave over the budget. With thresholds -32, 0, 16,
+32, 48, 64, 96 and 128 and boosts 8, 16, 32, 64, 96, 128, 192 and 255, point 3
+applies and the boost is 64. The weight rises by two octaves, as if the
+channel had been served a quarter of its averaged rate.
+
+Top-two select
+^^^^^^^^^^^^^^
+
+The output record carries the best subband and the second best, with their
+weights. Ties go to the lower subband. T1 finds the best two lanes in each
+half of the lanes (the lower half takes the extra lane when SUBBANDS is odd),
+and T2 merges the two pairs, preferring the lower half on a tie. When all
+CQIs are 0 the best subband is 0 and the second is 1, both with weight 0.
+
+Statistics and counters
+-----------------------
+
+Each ACK and TENT gives an st event in the same cycle as its ALLOC. The event
+carries the priority of the channel as its class, the acked bytes of an ACK
+(zero for a TENT) and the late bit. The late bit is set when the head-of-line
+delay of the record exceeds a non-zero budget.
+
+The strip holds a 48-bit served-byte counter and a 32-bit violation counter
+for each slice and each of the eight classes. The st bus takes one cycle from
+any slice to the strip. A counter is read and cleared by one gcfg read
+(interface specification, sections Counters and Global configuration). The
+read returns the value from before the cycle in which the clear takes effect,
+and the counter restarts from the increment of that cycle. Under full traffic
+the sum of the reads then equals the sum of the events. The counters saturate
+at all ones instead of wrapping. At one violation in each cycle a violation
+counter would wrap after 3.9 s.
+
+Clear sweep
+-----------
+
+Both memories come out of reset cleared. In each cycle in which the slice
+samples core_rst high it writes zeros to one address of all eight banks and
+all four QoS macros in parallel. The address comes from an 8-bit counter that
+has no reset and counts in each cycle, and the banks use its low seven bits.
+Any 256 consecutive reset cycles therefore clear all channels, wherever the
+counter starts, and a reset from a random state is as good as one from a
+known state.
+
+Resets
+------
+
+A reset of one clock domain alone leaves the other domain running, and no
+port accepts a transfer while the logic behind it is in reset. The cycles in
+which transfers are dropped and accepted are given in the interface
+specification (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - core_rst (slice)
+     - the pipeline, memories, epoch and curve of the slice
+     - 256 core_clk cycles
+   * - core_rst_n (top)
+     - the slices, the counters, the curve and the gcfg logic
+     - 272 core_clk cycles, with core_clk running
+   * - tmg_rst_n (top)
+     - the slot toggle and the tmg_clk logic
+     - 8 tmg_clk cycles, with both clocks running
+
+Core reset
+^^^^^^^^^^
+
+core_rst_n passes a two-flop reset synchronizer, and the synchronized reset is
+distributed through three registers of equal depth to each slice and to the
+strip. They are one shared register, one register per destination, and the
+register at the core_rst port of each slice, which the strip matches with a
+register of its own. The whole core therefore leaves reset in one cycle. The
+minimum length is the clear sweep of 256 cycles, plus 2 cycles for the
+synchronizer and 3 for the distribution registers, plus a margin of 11 cycles,
+272 cycles in all. The margin also covers an assertion that comes late in a
+cycle.
+
+A core reset alone does not touch the tmg_clk logic. The edge detector that
+turns the synchronized toggle into bc_slot keeps its reference equal to the
+synchronized toggle during the reset, instead of resetting it to zero. A
+toggle that an earlier strobe left set then does not become a slot pulse when
+the reset ends. A strobe that reaches the core side during a core reset is
+lost, and the epoch restarts at 1 in any case.
+
+tmg reset
+^^^^^^^^^
+
+tmg_rst_n also passes a two-flop reset synchronizer. Its undelayed copy
+crosses to core_clk through a two-flop synchronizer and masks the edge
+detector while it is set. The toggle is cleared by a copy of the reset that
+rises two tmg_clk cycles after the undelayed copy and falls one cycle after
+it.
+
+The mask cannot race the toggle into a false slot. Both cross in identical
+two-flop synchronizers, whose outputs can differ in timing by one core_clk
+cycle. At assertion, the source of the mask changes two tmg_clk cycles
+(8.1 ns, about nine core_clk cycles) before the toggle can move, and the mask
+is up first. Under the mask the reference of the edge detector follows the
+cleared toggle. At release, the mask drops within three core_clk cycles while
+the toggle is still held. When the mask is down the reference already equals
+the toggle, and no edge is seen. A strobe sampled after the release moves the
+toggle as usual.
+
+The toggle is cleared at the third tmg_clk edge of the reset, and its change
+reaches the core side within three core_clk cycles, which is less than one
+tmg_clk cycle. Four tmg_clk cycles are therefore enough, and the minimum of 8
+doubles that. A tmg reset alone does not touch the core_clk logic, and the
+epoch keeps its value.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - uncertainty, setup and hold
+   * - core_clk
+     - func
+     - 909 ps
+     - 25 ps and 8 ps
+   * - tmg_clk
+     - func
+     - 4.069 ns (245.76 MHz), asynchronous to core_clk
+     - 25 ps and 8 ps
+   * - both
+     - shift
+     - 10 ns, with scan_en at 1
+     - 25 ps and 8 ps
+
+Setup is timed at SS with maximum RC, and hold at SS and at FF, with 5% OCV
+and a 10% derate on the SRAM macros, whose views are typical only.
+
+core_clk enters the top on the west edge, in the channel between slices 3 and
+4. The clock tree of the top is a binary tree folded into one dimension,
+rooted at the middle of that channel, with equal wire to the clock pin of each
+slice and to the south strip. Its longest branch, to the strip, is about
+500 um of M7, and the other branches are matched to it. The branch to the
+strip is delayed further by the insertion delay of the slice, taken from the
+timing view of the slice. The registers in the slices and those in the strip
+then share one arrival.
+
+The port budgets of the top count from the mean arrival at the registers of
+the strip, since sign-off leaves hardened blocks out of that mean. This is
+also the arrival at the port registers of the slices. Each port register, in
+the slices as well as in the strip, must lie within 5% of the period (45 ps)
+of that mean at every corner. Inside each slice the tree balances the flops
+with the clock pins of the 20 macros.
+
+tmg_clk clocks only the slot toggle, the tmg reset synchronizer and the
+delayed reset copies. Its tree stays inside the strip.
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+The slice core is sized as (cell area + macro area) / 0.56, with the cell
+area as reported at the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - bank macros
+     - 16 x 8.36 x 33.6 um = 4,494 um2
+   * - QoS macros
+     - 4 x 16.72 x 84.0 um = 5,618 um2
+   * - cells
+     - 36,000 x about 0.125 um2 = 4,500 um2
+   * - core
+     - (4,500 + 10,112) / 0.56 = 26,100 um2
+   * - outline at 2:1
+     - about 228 x 114 um
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+The data flows west to east. The fb registers and the address drivers sit on
+the west edge. The four QoS macros stand next to them as two facing pairs,
+pins towards each other and centred north to south, and take about 80 um
+with their pin channels. The sixteen bank macros take the next 95 um or so in
+two rows along the north and south edges, four facing pairs to a row. The
+read data pins of the register file lie at the low end of its pin edge, and
+the south row is mirrored (MX or R180) to bring them next to the band between
+the rows. The operand select and the update sit in that band at the centroid
+of the banks, which keeps the longest read wire to about 80 um. The lanes
+spread east along the band and the pair channels, and the top-two select, the
+output assembly and the al registers take the last 50 um or so. No macro is
+rotated by 90 degrees, because the M4 pins of the macros must stay
+horizontal.
+
+Top
+^^^
+
+The top die is as wide as a slice plus a few microns, and about 1,000 um tall.
+From south to north it holds the strip, about 30 um tall, then slices 0 to 7,
+all in R0, with plain channels of 8 um between them (the limit is 10 um). At
+about 0.125 um2 a cell, the 20,000 cells of the strip fill about 37% of it,
+which leaves room for the repeaters, the pin buffers and the delayed clock
+branch. The channels carry the clock tree and the repeaters of the bc and st
+buses. Those buses run north to south on M7 over the slices, up to about
+900 um from the strip to slice 7, and take one cycle between the strip and
+any slice. The slices route on M1 to M6 and the top on M1 to M7.
+
+Power grid
+----------
+
+The grid of the slice has M1 and M2 rails, M5 straps across the M4 supply
+pins of the macros, and M6 straps, which are the supply pins of the slice.
+The top adds M7 straps over the whole die, which land on the M6 straps of
+each slice and on the grid of the strip.
+
+Static IR drop is limited to 2.5% per rail. The drops of the two levels add,
+and the limit is shared as 1.5% in the slice and 1.0% at the top. The run of
+the slice is fed at the crossings of the M7 straps of the top with its M6
+straps. The run of the top is fed at the crossings of the M8 straps of the
+SoC with its M7 straps, at the pitch that the integration notes state.
+Feeding whole straps would hide the drop along them.
+
+The requirements take 2.5 mW for each active SRAM. The SRAM views of the kit
+charge 1.345 pJ for each edge at a clock pin, which is about 3 mW for a pin
+clocked in each cycle at 1.1 GHz. Each macro clock pin (rclk and wclk of a
+bank macro, clk of a QoS macro) is therefore gated by the access enable of
+that macro. A record then clocks about five of the 36 macro clock pins of the
+slice, about 15 mW a slice instead of 107 mW ungated, and each active SRAM
+still counts for more than 2.5 mW. These SRAM figures are estimates, because
+they rest on the typical-only views of the macros. The grids are sized from
+the power figure of sign-off, which uses this model.
+
+The workload run spreads the records over all banks and charges each bank
+macro only one cycle in eight. A stream that stays in one bank clocks the two
+macros of that bank in each cycle. A second static IR run therefore takes the
+activity of the bank_hot run, with the two macros of one bank and one QoS
+macro clocked in each cycle, alike in all slices, and is held to the same
+limits. It has not been run yet.
+
+Port budgets
+------------
+
+The budgets of the top come from the neighbours. The aggregator abuts the
+west edge, and the allocation engine sits across a channel to the east. The
+budgets of the slice add the port buffer and wire of the top, at most 40 ps,
+since a BUFx2 at SS with the derate takes 23 to 35 ps before any wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - derivation
+   * - top fb and gcfg inputs
+     - 360 ps before the mean arrival, minimum 0
+     - the output of the aggregator
+   * - top al and gcfg outputs
+     - 410 ps after the mean arrival, minimum 0
+     - the channel and the input of the allocation engine
+   * - slice fb input
+     - 400 ps
+     - 360 ps and the buffer and wire of the top
+   * - slice al output
+     - 450 ps
+     - 410 ps and the buffer and wire of the top
+   * - slice bc and core_rst inputs, st outputs
+     - 500 ps, about 55% of the period
+     - up to 900 um of repeated M7, about 420 ps, and a strip register
+   * - all ports in shift mode
+     - 30% of the 10 ns period
+     - the tester
+
+Vt
+--
+
+Flops, clock buffers and most logic use LVT. SLVT is used only where timing
+needs it, and on at most 28% of the cells. RVT is used where timing allows.
+
+Design for test
+---------------
+
+The design is fully scanned. Scan bits 4K to 4K + 3 of the top belong to
+slice K, which has four chains. The logic of the top has four chains on
+core_clk (bits 32 to 35) and one on tmg_clk (bit 36). Chains are stitched by
+location after the first global placement. Each flop is a scan flop except
+the synchronizer and reset-synchronizer flops below, all in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - domain
+     - reason for leaving them out
+   * - core reset synchronizer, 2
+     - core_clk
+     - they need an asynchronous reset, which the scan flop of the kit
+       lacks, and test_mode bypasses them
+   * - tmg reset synchronizer, 2
+     - tmg_clk
+     - as above
+   * - slot toggle synchronizer, 2
+     - core_clk
+     - the first flop samples an asynchronous signal, and the crossing check
+       expects the two flops with nothing between them
+   * - tmg reset mask synchronizer, 2
+     - core_clk
+     - as above
+
+The scan flop of ASAP7 has no asynchronous reset. All resets behind the
+synchronizers are synchronous, and only control state is reset. The clock
+gates (``qau_clock_gate``, on the ICG of the kit) take scan_en as their test
+enable. They gate the wide registers of each pipeline stage by its valid, the
+curve registers, the counters and each macro clock pin. test_mode bypasses
+both reset synchronizers. scan_en has a buffer tree of its own.
+
+The flow times and repairs with one SDC in which scan_en and test_mode are
+free. With its test enable held at 1 an ICG passes no edge in the timer, and
+the registers behind it would get no hold repair in shift. Only the modes of
+sign-off hold the two pins by case analysis, at 0 in func and at 1 in shift.
+
+Readiness for the ECOs
+----------------------
+
+Two functional ECOs follow netlist freeze. Pins, SRAMs and the clock tree are
+then frozen, and each ECO adds at most 150 cells and moves at most 400 placed
+cells per partition. New flops join existing clock leaves and scan chains.
+Each ECO runs as a script on the routed database, is proved equivalent to the
+changed RTL and is signed off again against the same limits.
+
+ECO 1 rounds the decay term of the averaged-rate update half up instead of
+truncating it. For s of 1 or more, ``avg >> s`` becomes
+``(avg >> s) + avg[s - 1]``, and for s = 0 the term is unchanged. The extra
+bit enters the existing subtraction as a borrow, inside the U loop. This is
+why that loop keeps about 10% of the period spare.
+
+ECO 2 adds a sticky delay-budget violation flag to each slice. The existing
+violation compare sets it, through the late bit of the st event of an ACK or
+TENT. A QOS_RD reads it in bit 0 of the QOS_RSP spare bits and clears it. The
+flag takes the late bit in the cycle after the st event, and the QOS_RSP takes
+the flag at E. When a violation and a clearing read meet in one cycle, the set
+wins, so no violation is lost, and the read returns the value of the flag from
+before that cycle. For a QOS_RD sampled at edge n, the response thus reports
+whether an ACK or TENT sampled at edge n - 2 or earlier had a violation that
+no earlier QOS_RD reported. A violation of the record sampled at edge n - 1
+stays in the flag for the next read. The flag is zero after a core reset. In
+the base design bit 0 reads as zero, like the other spare bits.
+
+Sizing
+------
+
+SUBBANDS sets the number of weight lanes. It is 8, and values from 2 to 9 are
+accepted. The top-two select needs at least two lanes, and nine 4-bit CQI
+fields fill the 36 bits of the CSI record and of the state word. All record
+formats fit their 80 bits at SUBBANDS = 9. SUBBANDS is set in the package,
+because a hardened block takes no parameter override. The cell estimates of
+36,000 a slice and 20,000 at the top are for SUBBANDS = 8, and will be
+corrected from the first synthesis.
+
+Test plan
+---------
+
+The slice and the top are tested by self-checking testbenches, written from
+the interface specification and compared with the reference model. Each run
+checks each output record against the fixed latency and prints the largest
+latency seen. The workload runs also print the cycles of a round of 1,024
+back-to-back ACK and TENT records, one a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run
+     - what it covers
+   * - slice
+     - workload
+     - Sustained full-rate traffic in rounds, with CSI and QoS writes mixed
+       in. It measures the latency and the round cycles and gives the
+       activity for power.
+   * - slice
+     - hazards
+     - Records for one channel at distances 1 to 4 and more, for each pair
+       of types, including a CSI between ACKs and a new-bearer QOS_WR back to
+       back with an ACK.
+   * - slice
+     - fields
+     - Field limits and formats, such as an ACK of 2^20 - 1 bytes at shift 0,
+       small ACKs at shift 15 from zero, saturation and floors, the wrap and
+       the alias of the epoch, reserved types, CQI 0, ties and the ends of
+       the curve.
+   * - slice
+     - resets
+     - core_rst in mid-traffic at its minimum length, from a random start
+       state, and a record in the first cycle after reset.
+   * - slice
+     - slots
+     - Slot strobes with GBR top-up, decay once per visited slot, tentative
+       bytes cleared, repeated TENT up to the MBR, a lost block, and the
+       first visit after reset.
+   * - slice
+     - bank_hot
+     - A record stream that stays in one bank and one QoS macro, for the
+       second static IR run.
+   * - top
+     - workload
+     - All eight slices at full rate. It measures the latency and the round
+       cycles from pin to pin and gives the activity for power.
+   * - top
+     - counters
+     - Read-and-clear under full traffic, saturation, the address map and
+       curve writes to all slices.
+   * - top
+     - resets
+     - Core and tmg resets at their minimum lengths, alone and together, in
+       mid-traffic and from a random start state, and an access in the first
+       cycle after each.
+   * - top
+     - slot_crossing
+     - tmg_slot at each phase against core_clk, with a tmg reset in each
+       cycle of the transfer. The strobe arrives once or is lost.
+
+Our own checks cover what sign-off does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - scan shift simulation
+     - a pattern shifts through each chain of both levels
+   * - four-state simulation
+     - no control output is unknown after reset
+   * - flat timing
+     - timing across the hierarchy, and each port register within 45 ps of
+       the mean arrival
+   * - clock levels
+     - skew and insertion delay across the levels
+   * - Vt mix
+     - SLVT on at most 28% of cells
+   * - IR sum
+     - the sum of the drops of both levels within 2.5% per rail
+   * - floorplan and scan rules, in CI
+     - utilization, aspect ratio, channel widths, keep-outs, pin sides,
+       macro orientation, chains and routing layers
