@@ -103,4 +103,27 @@ package qau_pkg;
   localparam int SERVED_BITS = 48;
   localparam int VIOLATION_BITS = 32;
 
+  // slice core
+  localparam int CHANNEL_BITS = CHANNEL_HI - CHANNEL_LO + 1;
+  localparam int PAYLOAD_BITS = CHANNEL_LO;
+  localparam int BANKS = 8;
+  localparam int BANK_WORD_BITS = 7;
+  localparam int QOS_MACROS = 4;
+  localparam int QOS_WORD_BITS = 8;
+  localparam int SWEEP_BITS = 8;
+  localparam int ST_DEFICIT_BITS = ST_TENTATIVE_LO - ST_DEFICIT_LO;
+  localparam int ST_TENTATIVE_BITS = ST_CQI_LO - ST_TENTATIVE_LO;
+  localparam int ST_CQI_BITS = ST_TAG_LO - ST_CQI_LO;
+  localparam int STATE_USED_BITS = ST_TAG_LO + EPOCH_BITS;
+  localparam int QE_GBR_BITS = 20;
+  localparam int QE_MBR_BITS = 20;
+  localparam int QE_BUDGET_BITS = 16;
+  localparam int QE_SHIFT_BITS = 4;
+  localparam int QE_PRIORITY_BITS = 3;
+  localparam int QOS_USED_BITS = QE_PRIORITY_LO + QE_PRIORITY_BITS;
+
+  // top scan pins, four chains a slice and five of the strip
+  localparam int SLICE_SCAN_CHAINS = 4;
+  localparam int SCAN_PINS = 37;
+
 endpackage
