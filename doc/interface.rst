@@ -592,8 +592,10 @@ core_rst is sampled like a record. A record sampled at an edge at which
 core_rst is also sampled high is dropped, and so is every record in flight:
 al_valid and st_valid are low in every cycle launched from the edge after
 core_rst is first sampled high until the first record accepted after reset
-comes out. A record sampled at the first edge at which core_rst is sampled
-low is accepted and sees the cleared state.
+comes out. An output launched by the edge at which core_rst is first
+sampled high still comes out. A record sampled at the first edge at which
+core_rst is sampled low is accepted and sees the cleared state. bc_valid and
+bc_slot sampled together with core_rst high are ignored.
 
 In every cycle in which core_rst is sampled high the slice writes zeros to
 one address of every state bank and every QoS macro, stepping through all
