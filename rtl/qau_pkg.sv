@@ -2,7 +2,7 @@
 package qau_pkg;
 
   // weight lanes; set here because a hardened block takes no override
-  localparam int SUBBANDS = 8;
+  localparam int SUBBANDS = 9;
 
   localparam int CHANNELS = 1024;
   localparam int RECORD_BITS = 80;
