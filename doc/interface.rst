@@ -575,7 +575,9 @@ in every cycle.
      - violations of slice K, class c, in bits 31:0
    * - any other
      - read
-     - zero; a write is ignored
+     - zero
+
+A write to a counter address, or to any address not in the map, is ignored.
 
 A served-byte counter adds the acked bytes of every ACK of its slice and
 class. A violation counter adds one for every ACK or TENT whose st_late is
