@@ -1,0 +1,45 @@
+# Tools of the flow, their options, and the rules that run them
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+PICTURE := openroad
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+# Raises the price of the leakier flavours, so that SLVT goes only where
+# timing needs it and RVT where timing allows.
+SYNTH_LEAK_PRICE ?= 0.4
+SYNTH_OPTIONS = effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE) threads=$(THREADS)
+
+# layout
+LAYOUT_OPTIONS = -exit -no_init -no_splash -threads $(THREADS)
+
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) --version 2>&1 | head -1)
+
+# synthesized netlist of a level
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	@echo "synthesis of $*"
+	@mkdir -p $(@D)
+	@cd $(CURDIR) && SYNTH_TOP=$* SYNTH_OUT=$(@D) \
+	  SYNTH_SOURCES="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_RESETS="$(RESETS_$*)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  LIB_FILES="$(LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
+	  $(SYNTHESIS) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[06]' $(@D)/synth.log || true
+
+# layout stage of a level: build/LEVEL/STAGE.odb from flow/FOLDER/STAGE.tcl
+$(BUILD)/%.odb $(BUILD)/%.def &: $(BUILD)/%.inputs
+	@echo "layout stage $(*F) of $(*D)"
+	@cd $(CURDIR) && LEVEL=$(*D) LEVEL_DIR=$(BUILD)/$(*D) STAGE=$(*F) SDC=$(SDC_$(*D)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
+	  $(LAYOUT) $(LAYOUT_OPTIONS) -log $(BUILD)/$*.log flow/$(FLOW_$(*D))/$(*F).tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*.log; exit 1; }
+
+# picture of a placed or routed stage
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEF_FILES="$(LEF_FILES)" \
+	  $(PICTURE) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*.png.log; exit 1; }
