@@ -32,9 +32,11 @@ counters, and the reset synchronizers and distribution. The records do not
 pass through the strip. The feedback and output ports of slice K reach the
 top pins in the band of slice K through buffers only.
 
-A slice is estimated at 36,000 cells and 20 SRAM macros, and the strip at
-20,000 cells. The unit is then about 310,000 placed cells and 160 macros. The
-estimates will be corrected from the first synthesis.
+A slice synthesizes to about 7,800 cells and holds 20 SRAM macros, and the
+strip to about 22,000 cells, so the unit has about 85,000 cells before scan
+and layout repair, and 160 macros. The plan's estimate was 36,000 cells a
+slice and about 310,000 for the unit. The section on sizing gives the reason
+for the difference.
 
 Slice pipeline
 --------------
@@ -543,14 +545,17 @@ area as reported at the first global placement.
      - 16 x 8.36 x 33.6 um = 4,494 um2
    * - QoS macros
      - 4 x 16.72 x 84.0 um = 5,618 um2
-   * - cells
-     - 36,000 x about 0.125 um2 = 4,500 um2
+   * - cells, as placed
+     - about 1,450 um2 (7,824 cells synthesized, with scan, ties and buffers)
    * - core
-     - (4,500 + 10,112) / 0.56 = 26,100 um2
+     - (1,450 + 10,112) / 0.56 = 20,600 um2
    * - outline at 2:1
-     - about 228 x 114 um
+     - 203.0 x 101.5 um (376 rows of 3,760 sites)
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline follows the measured cell area, and is fixed at RTL freeze. With
+the smaller core the QoS macros take about 75 um of the width, the banks
+about 100 um, and the region east of the banks is only about 26 um wide, so
+the output assembly sits in the band between the bank rows.
 
 The data flows west to east. The fb registers and the address drivers sit on
 the west edge. The four QoS macros stand next to them as two facing pairs,
@@ -722,13 +727,20 @@ the base design bit 0 reads as zero, like the other spare bits.
 Sizing
 ------
 
-SUBBANDS sets the number of weight lanes. It is 8, and values from 2 to 9 are
+SUBBANDS sets the number of weight lanes. It is 9, and values from 2 to 9 are
 accepted. The top-two select needs at least two lanes, and nine 4-bit CQI
 fields fill the 36 bits of the CSI record and of the state word. All record
 formats fit their 80 bits at SUBBANDS = 9. SUBBANDS is set in the package,
-because a hardened block takes no parameter override. The cell estimates of
-36,000 a slice and 20,000 at the top are for SUBBANDS = 8, and will be
-corrected from the first synthesis.
+because a hardened block takes no parameter override. The plan sized the slice at 36,000 cells. The first synthesis, at
+SUBBANDS = 8, gave 7,753 cells (2,100 of them registers), and each lane adds
+only about 70 cells, because a lane is two small case tables, one adder and
+its share of the top-two select. SUBBANDS was therefore set to 9, the end of
+its range, which gives 7,824 cells. The slice is still far below the
+estimate. Most of the plan's figure would have had to come from the state
+and QoS words, which sit in the SRAMs and not in cells, so the planned size
+is corrected to about 7,800 cells a slice. The function is neither padded
+nor cut to reach the old figure. The strip synthesizes to about 22,000 cells,
+close to its estimate of 20,000, because its 128 counters are registers.
 
 Test plan
 ---------
