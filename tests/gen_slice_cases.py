@@ -75,6 +75,33 @@ def reserved(channel, kind, payload):
     return header(kind, channel) | put(payload, 67, 0)
 
 
+# Base-2 logarithm with five fraction bits, to place delays against a curve
+MANT = (0, 3, 5, 8, 10, 13, 15, 17, 19, 21, 22, 24, 26, 27, 29, 31)
+
+
+def log2_fixed(value):
+    if value == 0:
+        return 0
+    position = value.bit_length() - 1
+    return 32 * position + MANT[((value << 4) >> position) & 15]
+
+
+def delays_across(budget, thresholds):
+    """Delays whose ratio to the budget falls just below, on and midway past each threshold."""
+    first_delay = {}
+    for delay in range(DELAY_MAX + 1):
+        first_delay.setdefault(log2_fixed(delay) - log2_fixed(budget), delay)
+    ratios = sorted(first_delay)
+    bounds = sorted(thresholds) + [ratios[-1] + 1]
+    chosen = []
+    for low, high in zip(bounds, bounds[1:]):
+        inside = [r for r in ratios if low <= r < high]
+        below = [r for r in ratios if r < low]
+        picks = ([below[-1]] if below else []) + ([inside[0], inside[len(inside) // 2]] if inside else [])
+        chosen += [first_delay[r] for r in picks if first_delay[r] not in chosen]
+    return chosen
+
+
 def curve_data(threshold, boost):
     if not -512 <= threshold <= 511:
         raise ValueError(f"threshold {threshold} out of range")
@@ -327,6 +354,42 @@ def hazards():
         if index % 40 == 39:
             case.slot()
 
+    # A QOS_RD or plain QOS_WR between a state writer and later readers of
+    # the channel must leave the state as the writer left it. Fillers use the
+    # same word in other banks and other words in the same bank.
+    for index, (lead, passive, reader, distance) in enumerate(itertools.product(
+            range(4), ("QOS_RD", "QOS_WR"), ("ACK", "TENT", "QOS_RD"), range(1, 6))):
+        channel = channels[(11 * index + 3) % len(channels)]
+        same_word = [channel ^ (bank << 7) for bank in range(1, 8)]
+        same_bank = [c for c in by_bank[channel // BANK_CHANNELS] if c != channel]
+        case.record(random_record(rng, rng.choice(("ACK", "TENT")), channel))
+        case.records(random_record(rng, "ACK", rng.choice(same_bank)) for _ in range(lead))
+        case.record(random_record(rng, passive, channel))
+        for gap in range(distance - 1):
+            filler = rng.choice(same_word if gap % 2 == 0 else same_bank)
+            case.record(random_record(rng, rng.choice(("ACK", "TENT", "CSI", "QOS_RD")), filler))
+        case.record(random_record(rng, reader, channel), slot=int(index % 6 == 5))
+        case.record(random_tent(rng, channel))
+        case.record(random_ack(rng, same_word[index % 7]))
+        if index % 10 == 9:
+            case.idle()
+
+    # A QOS_WR that changes GBR and shift, then a strobe, then the first
+    # visit: the top-up and decay must use the new entry exactly once.
+    changed = fresh[7]
+    case.record(qos_wr(changed, gbr=1000, mbr=60000, budget=900, shift=1, priority=2))
+    case.record(csi(changed, [5, 9, 13, 2, 7, 11, 3, 15, 8]))
+    for distance in range(1, 6):
+        case.record(ack(changed, 40000, 90000, 600))
+        case.record(qos_wr(changed, gbr=1000 + 700 * distance, mbr=60000, budget=900, shift=distance + 2, priority=2))
+        case.record(qos_rd(changed))
+        case.slot()
+        case.records(random_ack(rng, changed ^ (bank << 7)) for bank in range(1, distance))
+        case.record(tent(changed, 300, 90000, 600))
+        case.record(qos_rd(changed))
+        case.record(ack(changed, 0, 90000, 600))
+        case.idle(2)
+
     # pairs across a slot strobe, the strobe 0 to 4 edges after the first
     crossing = fresh[6]
     case.record(qos_wr(crossing, gbr=4000, mbr=50000, budget=1000, shift=1, priority=5))
@@ -484,6 +547,58 @@ def fields():
     case.curve([(0, 0)] * 8)
     case.record(ack(ratio, 10, 5000, DELAY_MAX))
 
+    # Ratios beyond +-256 against thresholds that a ratio 256 lower would
+    # miss. The budgets of 1, 256 and 65535 shift the reachable ratios to
+    # 0..511, -256..255 and -511..0.
+    wide = 40
+    budgets = (1, 256, DELAY_MAX)
+    for offset, budget in enumerate(budgets):
+        case.record(qos_wr(wide + offset, gbr=0, mbr=30000, budget=budget, shift=6, priority=offset))
+        case.record(csi(wide + offset, [12, 4, 9, 1, 15, 7, 3, 11, 6][offset:] + [2] * offset))
+    wide_curves = (
+        [(-250, 11), (-150, 22), (-50, 33), (260, 44), (320, 55), (380, 66), (440, 77), (500, 88)],
+        [(-512, 5), (-300, 15), (-200, 25), (-100, 35), (100, 45), (200, 55), (300, 65), (400, 75)],
+    )
+    for points in wide_curves:
+        case.curve(points)
+        thresholds = [threshold for threshold, _ in points]
+        for offset, budget in enumerate(budgets):
+            for delay in delays_across(budget, thresholds) + [1, 60000]:
+                case.record(ack(wide + offset, 0, 5000, delay))
+                case.record(tent(wide + offset, 0, 5000, delay))
+    case.curve([(0, 0)] * 8)
+
+    # Tiny odd averages at shift 15, where lg(avg) still reads bit 0
+    tiny = 30
+    tiny_acks = (3, 5, 7, 17, 31)
+    for offset in range(len(tiny_acks)):
+        case.record(qos_wr(tiny + offset, gbr=0, mbr=20000, budget=0, shift=15, priority=offset))
+        case.record(csi(tiny + offset, [offset + 1, 15, 8, 2, 11, 5, 14, 9, 3]))
+    case.idle(3)
+    for offset, acked in enumerate(tiny_acks):
+        case.record(ack(tiny + offset, acked, 8000, 20))
+        case.record(tent(tiny + offset, 100, 8000, 20))
+
+    stepped = tiny + len(tiny_acks)
+    case.record(qos_wr(stepped, gbr=0, mbr=20000, budget=0, shift=15, priority=6))
+    case.record(csi(stepped, [4, 13, 13, 1, 7, 10, 2, 6, 12]))
+    case.idle(3)
+    case.record(ack(stepped, 1, 8000, 20))
+    for _ in range(16):
+        case.record(ack(stepped, 2, 8000, 20))
+
+    # an average of 6 decays to 5 once the shift drops to 2
+    decayed = stepped + 1
+    case.record(qos_wr(decayed, gbr=0, mbr=20000, budget=0, shift=15, priority=5))
+    case.record(csi(decayed, [9, 9, 3, 14, 1, 6, 12, 8, 5]))
+    case.idle(3)
+    case.record(ack(decayed, 6, 8000, 20))
+    case.record(qos_wr(decayed, gbr=0, mbr=20000, budget=0, shift=2, priority=5))
+    case.slot()
+    case.record(tent(decayed, 0, 8000, 20))
+    case.record(ack(decayed, 0, 8000, 20))
+    case.idle(2)
+
     # the epoch wraps from 15 to 1, and a cleared tag of 0 must still top up
     visited = 20
     aliased = 21
@@ -603,6 +718,35 @@ def resets():
     traffic(9)
     case.reset(FULL_RESET_CYCLES, first=random_ack(rng, probe), last=qos_rd(probe))
     cleared_probe()
+    traffic(10)
+
+    # Records that write no state just before, at and just after a minimum
+    # reset. The state of the same word in five banks is made non-zero first.
+    passive = [probe ^ (bank << 7) for bank in range(5)]
+    for channel in passive:
+        case.record(qos_wr(channel, gbr=3000, mbr=40000, budget=500, shift=3, priority=4))
+        case.record(csi(channel, [6, 2, 9, 14, 1, 11, 7, 3, 12]))
+        case.record(tent(channel, 1200, 40000, 700))
+        case.record(ack(channel, 900, 40000, 700))
+    case.record(tent(passive[0], 400, 40000, 700))
+    case.record(qos_rd(passive[0]))
+    case.record(qos_wr(passive[1], gbr=9000, mbr=50000, budget=800, shift=9, priority=1))
+    case.record(qos_rd(passive[1]))
+    case.record(qos_wr(passive[0], gbr=7000, mbr=30000, budget=200, shift=12, priority=5))
+    case.reset(FULL_RESET_CYCLES, first=qos_rd(passive[0]),
+               last=qos_wr(passive[2], gbr=5000, mbr=20000, budget=100, shift=7, priority=2))
+
+    # first edge after the reset, then distances 1 to 5
+    for distance, channel in enumerate(passive, start=1):
+        if distance % 2:
+            case.record(qos_rd(channel))
+        else:
+            case.record(qos_wr(channel, gbr=1000 * distance, mbr=20000, budget=300, shift=distance, priority=distance))
+        case.records(qos_rd(passive[(distance + step) % 5]) for step in range(1, distance))
+        case.record(ack(channel, 500, 30000, 400) if distance % 2 else tent(channel, 500, 30000, 400))
+    for channel in passive:
+        case.record(tent(channel, 100, 30000, 400))
+        case.record(qos_rd(channel))
     traffic(10)
 
     case.drain()
