@@ -804,6 +804,24 @@ back-to-back ACK and TENT records, one a channel.
      - tmg_slot at each phase against core_clk, with a tmg reset in each
        cycle of the transfer. The strobe arrives once or is lost.
 
+The mutation check of sign-off runs on both benches. One mutant of the slice
+survives and is kept as a known weakness of the tests: the flag that a record
+in U writes state, stuck at 1. A record that writes no state (QOS_RD, or a
+QOS_WR without the new-bearer bit) carries its channel's current state word
+unchanged through U, because forwarding has already given it the youngest
+value. The mutant writes that word back, or forwards it at distance 3, which
+leaves every bank word and every output as it was. Only the SRAM write pins
+and the power differ, which no port shows. Dense QOS_RD and QOS_WR traffic on
+one word across all banks, slot strobes and resets at the minimum length did
+not expose it.
+
+In a four-state simulation that starts from unknown values, the clear
+sweep's address counter, which has no reset, stays unknown, so the memories
+are never cleared and the data outputs can be unknown. The control outputs
+(al_valid, st_valid, gcfg_rvalid) are known from the first cycle after reset
+has acted. Every two-state start, random or all ones, clears all memories in
+256 reset cycles.
+
 Our own checks cover what sign-off does not measure.
 
 .. list-table::
