@@ -81,3 +81,6 @@ FORCE:
 
 .SECONDARY:
 .DELETE_ON_ERROR:
+
+include checks/checks.mk
+include tools/checks.mk
