@@ -611,7 +611,9 @@ Top
 core_rst_n and tmg_rst_n are asserted asynchronously and released through
 two-flop synchronizers. With test_mode high both synchronizers are bypassed.
 
-A core reset clears the slices, the counters and the curve. A record or
+A core reset clears the slices, the counters and the curve. The
+synchronizer asserts at once, so alK_valid and gcfg_rvalid are low in every
+cycle launched from the fourth core_clk edge after core_rst_n falls. A record or
 gcfg request sampled at the fourth core_clk edge after the edge at which
 core_rst_n is first sampled high is accepted, and one sampled at the third
 is dropped. core_rst_n must stay low for at least 272 core_clk cycles, with

@@ -1,0 +1,26 @@
+# Project checks on placed levels: Vt mix, and the cell models of the scan simulation
+
+CHECKS_DIR := $(BUILD)/checks
+PYTHON ?= python3
+
+.PHONY: vt-mix-slice vt-mix-top test-vt-mix
+
+vt-mix-slice: $(SLICE)/place.def
+	$(PYTHON) checks/vt_mix.py $<
+
+vt-mix-top: $(TOP)/place.def
+	$(PYTHON) checks/vt_mix.py $<
+
+test-vt-mix:
+	$(PYTHON) -m unittest checks/test_vt_mix.py
+
+# Simulation models of the standard cells, from the slow corner's Liberty. The
+# clock gates have no function there and are modelled by the scan testbench.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CELL_LIBS := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(LIB_FILES))
+MACRO_MODELS := sram/fakeram_256x128.sv sram/fakeregfile_128x64.sv
+
+$(CELL_MODELS): $(CELL_LIBS)
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -l $(@D)/cells.log \
+	  -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
