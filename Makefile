@@ -84,3 +84,4 @@ FORCE:
 
 include checks/checks.mk
 include tools/checks.mk
+include tools/eqcheck.mk
