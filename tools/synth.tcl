@@ -22,8 +22,11 @@ set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESETS)
 
 # Logic is optimised across module borders, and each cell is still counted
-# under its module.
-set_keep_hierarchy -all -across
+# under its module. A level whose constraints name inner pins is flattened
+# instead, so that its names are those of the flat layout.
+if {!$::env(SYNTH_FLATTEN)} {
+  set_keep_hierarchy -all -across
+}
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 link_design
