@@ -16,11 +16,16 @@ LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeregfile_128x64.lib \
   $(LIB_DIR)/fakeram_256x128.lib
+# typical and fast corners, with the same macro views
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Cells that are never used: the congested fractional sizes, DFFHQx4 (no
 # scan twin), RVT and SLVT flip-flops, and the scan flip-flops, which the
@@ -37,6 +42,30 @@ SDC_qau_slice = constraints/qau_slice_flow.sdc
 SDC_FILES_qau_slice = $(SDC_qau_slice) constraints/qau_slice_common.sdc
 RESETS_qau_slice := core_rst
 FLOW_qau_slice := slice
+# The SRAM macros have no layout in the kit and stay empty cells in the GDS.
+GDS_EMPTY_qau_slice := fakeregfile_128x64 fakeram_256x128
+
+# Slice views for the top, from the slice stage named here until its final one
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS := $(SLICE)/views
+VIEW_CORNERS := ss tt ff
+
+# top, with the slices as macros: its RTL is the strip's files, with the
+# package and clock gate that it shares with the slice
+TOP := $(BUILD)/qau_top
+DESIGN_qau_top := designs/qau_top.json
+RTL_qau_top = rtl/qau_pkg.sv rtl/qau_clock_gate.sv $(filter-out $(RTL_qau_slice), \
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_qau_top)))
+SDC_qau_top = constraints/qau_top_flow.sdc
+SDC_FILES_qau_top = $(SDC_qau_top) constraints/qau_top_common.sdc constraints/qau_top_crossings.sdc \
+  constraints/qau_top_slices.sdc
+RESETS_qau_top := core_rst_n tmg_rst_n
+SYNTH_FLATTEN_qau_top := 1
+FLOW_qau_top := top
+MACRO_LEF_FILES_qau_top := $(SLICE_VIEWS)/qau_slice.lef
+MACRO_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_ss.lib
+MACRO_TYPICAL_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_tt.lib
+MACRO_FAST_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_ff.lib
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl
 
 include tools/tools.mk
@@ -49,6 +78,22 @@ synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 pdn-slice: $(SLICE)/pdn.odb
 place-slice: $(SLICE)/place.odb $(SLICE)/place.png
+
+.PHONY: cts-slice route-slice final-slice slice
+
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.gds $(SLICE)/final.png
+slice: final-slice views-slice
+
+.PHONY: views-slice synth-top floorplan-top pdn-top place-top top
+
+views-slice: $(SLICE_VIEWS)/qau_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/qau_slice_$(corner).lib)
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb $(TOP)/place.png
+top: place-top
 
 model:
 	python3 model/vectors.py --out tests/cases
@@ -75,6 +120,43 @@ $(SLICE)/pdn.inputs: $(SLICE)/floorplan.odb $(FLOW_COMMON) \
 
 $(SLICE)/place.inputs: $(SLICE)/pdn.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
   flow/slice/settings.tcl flow/slice/place.tcl flow/scan.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
+
+$(SLICE)/cts.inputs: $(SLICE)/place.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
+  flow/slice/settings.tcl flow/slice/cts.tcl flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+$(SLICE)/route.inputs: $(SLICE)/cts.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
+  flow/slice/settings.tcl flow/slice/route.tcl flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+$(SLICE)/final.inputs: $(SLICE)/route.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
+  flow/slice/final.tcl flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+$(SLICE_VIEWS)/views.inputs: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SDC_FILES_qau_slice) \
+  flow/common/read.tcl flow/slice/views.tcl flow/slice/views.sdc FORCE
+	$(call hash_inputs,$(SLICE_VIEW_STAGE) $(LAYOUT_OPTIONS) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+$(SLICE_VIEWS)/qau_slice.lef: $(SLICE_VIEWS)/views.inputs
+	$(call write_view,qau_slice,lef,$(SLICE_VIEW_STAGE))
+
+$(SLICE_VIEWS)/qau_slice_%.lib: $(SLICE_VIEWS)/views.inputs
+	$(call write_view,qau_slice,$*,$(SLICE_VIEW_STAGE))
+
+$(TOP)/synth.inputs: $(DESIGN_qau_top) $(RTL_qau_top) $(SDC_FILES_qau_top) $(SYNTH_SCRIPT) \
+  $(MACRO_LIB_FILES_qau_top) FORCE
+	$(call hash_inputs,$(SYNTH_OPTIONS) flatten=$(SYNTH_FLATTEN_qau_top) $(DONT_USE_CELLS) $(LIB_FILES))
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LEF_FILES_qau_top) \
+  $(MACRO_LIB_FILES_qau_top) flow/top/settings.tcl flow/top/floorplan.tcl flow/scan.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(LEF_FILES))
+
+$(TOP)/pdn.inputs: $(TOP)/floorplan.odb $(FLOW_COMMON) flow/top/settings.tcl flow/top/pdn.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
+
+$(TOP)/place.inputs: $(TOP)/pdn.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
+  flow/top/settings.tcl flow/top/place.tcl flow/scan.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
 
 FORCE:

@@ -44,19 +44,25 @@ proc swap_scan_flops {enable_port exclude} {
 
 # Chains are cut from the flops sorted south to north, so each chain holds a
 # band of the core, and run west to east through that band in columns that
-# alternate up and down. SDFH has only QN, so every stage inverts.
-proc stitch_scan_chains {input_port output_port chain_count column_width} {
+# alternate up and down. SDFH has only QN, so every stage inverts. Chain k
+# takes the port bits first_bit + k. Where a clock port is named, only the
+# flops on that clock join, so that no chain crosses between clocks.
+proc stitch_scan_chains {input_port output_port chain_count column_width {first_bit 0} {clock_port ""}} {
   set block [ord::get_db_block]
   set column_dbu [expr {round($column_width * [$block getDbUnitsPerMicron])}]
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      lappend flops [list $inst $x $y]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
     }
+    if {$clock_port ne "" && [clock_source $inst] ne $clock_port} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend flops [list $inst $x $y]
   }
   set flops [lsort -integer -index 2 $flops]
   set count [llength $flops]
@@ -74,7 +80,8 @@ proc stitch_scan_chains {input_port output_port chain_count column_width} {
     set band [lsort -integer -index 2 $band]
     set band [lsort -integer -index 1 $band]
 
-    set net [[$block findBTerm "$input_port\[$chain\]"] getNet]
+    set bit [expr {$first_bit + $chain}]
+    set net [[$block findBTerm "$input_port\[$bit\]"] getNet]
     foreach flop $band {
       set inst [lindex $flop 0]
       [$inst findITerm SI] connect $net
@@ -85,9 +92,41 @@ proc stitch_scan_chains {input_port output_port chain_count column_width} {
         $output connect $net
       }
     }
-    connect_scan_output $block "$output_port\[$chain\]" $net
-    puts "scan: chain $chain holds [llength $band] flip-flops"
+    connect_scan_output $block "$output_port\[$bit\]" $net
+    puts "scan: chain $bit holds [llength $band] flip-flops"
   }
+}
+
+# The clock port behind a flop's clock pin, through buffers and clock gates
+proc clock_source {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
 }
 
 # The RTL ties each scan output low, by a tie cell behind a port buffer. The

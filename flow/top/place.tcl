@@ -1,0 +1,192 @@
+# Top placement: bus repeaters, timing-driven global placement of the strip,
+# scan chains, repair and legal places
+set previous_stage pdn
+source flow/common/open.tcl
+source flow/top/settings.tcl
+source flow/scan.tcl
+file mkdir $::env(LEVEL_DIR)/reports
+
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Estimates follow the extraction rules, so that the long bus wires on M7 are
+# not priced at the average of all layers.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# record feed-throughs
+# Each fb, al and slice scan port meets its slice pin across the margin, on
+# one track. Timed placement and repair would put buffers on these wires,
+# and they could only stand in the channels, tens of microns away.
+set feed_throughs 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1
+      && [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq $slice_macro} {
+    set_dont_touch [sta::db_net_to_sta $net]
+    incr feed_throughs
+  }
+}
+puts "place: $feed_throughs feed-throughs between ports and slices"
+
+# bc and st buses
+# Every net into or out of a slice's south edge runs north to south on M7
+# over the slices, with one repeater in each channel that it crosses, at the
+# column of the slice pins. A bus into the slices (bc, resets, scan_en) is cut
+# from the north down, a bus out of a slice (st) from the strip up.
+set repeater_master [[ord::get_db] findMaster $bus_repeater]
+set slice_boxes {}
+set south_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_macro} {
+    continue
+  }
+  regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set slice_boxes $index [list [$box yMin] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq $clock_pin} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMin] == [$box yMin]} {
+      dict lappend south_pins [$net getName] [list $index $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    }
+  }
+}
+
+proc channel_y {boxes channel} {
+  expr {([lindex [dict get $boxes $channel] 1] + [lindex [dict get $boxes [expr {$channel + 1}]] 0]) / 2}
+}
+
+# A buffer at x y takes over the given loads of a net.
+proc add_buffer {block master net loads x y} {
+  set name "bus_repeater_[incr ::repeater_count]"
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm Y] connect $output
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# A repeater in a channel, whose input the caller connects next
+proc add_repeater {block master net loads x y} {
+  set inst [add_buffer $block $master $net $loads $x $y]
+  lappend ::repeaters $inst
+  lappend ::bus_nets [[$inst findITerm Y] getNet]
+  return [$inst findITerm A]
+}
+
+set repeater_count 0
+set repeaters {}
+set bus_nets {}
+dict for {net_name pins} $south_pins {
+  set net [$block findNet $net_name]
+  lappend bus_nets $net
+  set x [lindex $pins 0 2]
+  set source ""
+  set north 0
+  foreach pin $pins {
+    lassign $pin index iterm
+    if {[$iterm isOutputSignal]} {
+      set source $index
+    }
+    set north [expr {max($north, $index)}]
+  }
+  if {$source eq ""} {
+    set next {}
+    for {set channel [expr {$north - 1}]} {$channel >= 0} {incr channel -1} {
+      set loads $next
+      foreach pin $pins {
+        if {[lindex $pin 0] == $channel + 1} {
+          lappend loads [lindex $pin 1]
+        }
+      }
+      set next [list [add_repeater $block $repeater_master $net $loads $x [channel_y $slice_boxes $channel]]]
+    }
+
+    # A bus that also feeds many strip cells (scan_en) hands them to a buffer
+    # of their own at the port, so that their tree does not stand in front
+    # of the repeaters.
+    set strip_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $slice_macro
+          && [[$iterm getInst] getPlacementStatus] ne "FIRM"} {
+        lappend strip_loads $iterm
+      }
+    }
+    set bterms [$net getBTerms]
+    if {[llength $strip_loads] > $bus_strip_loads && [llength $bterms] == 1} {
+      lassign [[lindex $bterms 0] getFirstPinLocation] status port_x port_y
+      lappend repeaters [add_buffer $block $repeater_master $net $strip_loads $port_x $port_y]
+    }
+  } else {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    for {set channel 0} {$channel < $source} {incr channel} {
+      set loads [list [add_repeater $block $repeater_master $net $loads $x [channel_y $slice_boxes $channel]]]
+    }
+  }
+}
+puts "place: [dict size $south_pins] nets at the slices' south edges, [expr {[llength $bus_nets] - [dict size $south_pins]}] repeaters in the channels"
+set bus_nets [lmap net $bus_nets {sta::db_net_to_sta $net}]
+set_net_routing -layers $bus_layers $bus_nets
+
+# The repeaters stay in their columns through global placement, and timed
+# placement would buffer the bus nets anew, so both are held until it ends.
+set_dont_touch $bus_nets
+
+# The area at the first placement sizes the strip.
+global_placement -timing_driven -density $place_density
+report_design_area
+
+# Chains follow the first placement, then the placement takes in their nets.
+stitch_scan_chains scan_in scan_out $scan_core_chains $scan_column $scan_core_first core_clk
+stitch_scan_chains scan_in scan_out $scan_tmg_chains $scan_column $scan_tmg_first tmg_clk
+set loose {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose] > 0} {
+  error "place: [llength $loose] scan flip-flops in no chain, such as [lrange $loose 0 2]"
+}
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair may buffer the bus nets from here on, but keeps the repeaters'
+# size, which it would trade down for area.
+unset_dont_touch $bus_nets
+foreach inst $repeaters {
+  $inst setPlacementStatus PLACED
+  set_dont_touch [sta::db_inst_to_sta $inst]
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+  > $::env(LEVEL_DIR)/reports/place_paths.txt
+report_failing_paths -format tsv -slack_max 100 -file $::env(LEVEL_DIR)/reports/place_worst.tsv
+check_routability -report_file $::env(LEVEL_DIR)/reports/place_congestion.rpt
+
+write_db $::env(LEVEL_DIR)/place.odb
+write_def $::env(LEVEL_DIR)/place.def

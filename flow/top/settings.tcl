@@ -1,0 +1,75 @@
+# Top sizes and margins by stage, in microns
+
+# floorplan
+# The core is exactly as wide as a slice (3,800 sites) and holds the south
+# strip, eight slices and seven channels between them: 128 + 8 x 384 + 7 x 32
+# = 3,424 rows. The margin keeps every slice on the M4 and M5 tracks and on
+# the rows, because both grids repeat every 2.16 um.
+set core_rows 3424
+set core_sites 3800
+set core_margin 2.16
+set slice_macro qau_slice
+set slices 8
+set slice_rows 384
+
+# Strip of 128 rows (34.56 um) for the strip logic, about 3,700 um2 with
+# its scan flip-flops, which is 54% of its rows outside the slices' halo.
+set strip_rows 128
+
+# Channels of 32 rows (8.64 um) take the clock tree and the repeaters of the
+# bc and st buses.
+set channel_rows 32
+set macro_halo 1.0
+
+# pins
+# The record and slice scan pins sit on the M4 track of the slice pin that
+# they feed, so each is a straight wire across the margin.
+set side_pin_layer M4
+set clock_pin core_clk
+set clock_channel 3
+set strip_west_pins {tmg_clk core_rst_n tmg_rst_n tmg_slot gcfg_valid gcfg_write gcfg_addr[*] gcfg_wdata[*] scan_en test_mode}
+set strip_east_pins {gcfg_rvalid gcfg_rdata[*]}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_row_min_width 14
+
+# power grid
+# M1 and M2 rails and M5 and M6 straps as in the slice, in the strip and the
+# channels. M7 straps run over the whole die and cross every M6 strap of
+# the slices.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 10.8
+# pdngen puts V6 cuts 34 nm apart, and the rule deck wants 45.
+set m7_cut_pitch 0.078
+
+# placement
+set signal_layers M2-M7
+set place_density 0.62
+# The bc and st buses and the slice resets run on M6 and M7, with a
+# repeater in each channel. A BUFx8 drives the 112 um to the next channel
+# and a slice pin of 7 fF in about 40 ps at SS, a BUFx4 in about 65.
+set bus_layers M6-M7
+set bus_repeater BUFx8_ASAP7_75t_L
+# A bus with more strip loads than this gives them a branch of their own.
+set bus_strip_loads 16
+
+# scan
+# Four chains on core_clk from scan_in[32] and one on tmg_clk at scan_in[36].
+# Synchronizer stages stay plain flip-flops.
+set scan_core_chains 4
+set scan_core_first 32
+set scan_tmg_chains 1
+set scan_tmg_first 36
+set scan_chains [expr {$scan_core_chains + $scan_tmg_chains}]
+set scan_column 10.0
+set scan_exclude {*.u_*sync*.*}
