@@ -1,0 +1,14 @@
+# qau_top as the flow times and repairs it
+
+# scan_en and test_mode stay free here. Held at 1, scan_en would stop every
+# edge at the clock gates, and the gated registers would get no hold repair for
+# shift.
+source [file join [file dirname [info script]] qau_top_common.sdc]
+
+# scan_en and test_mode reach registers on both clocks, and their core_clk
+# budget would be timed against the nearest unrelated tmg_clk edge. They settle
+# long before any capture, so bound them to one core_clk period instead.
+set test_pins [get_ports {scan_en test_mode}]
+set_max_delay 909 -ignore_clock_latency -from $test_pins -to [get_clocks tmg_clk]
+# Hold against tmg_clk has no meaning for a pin timed to core_clk.
+set_false_path -hold -from $test_pins -to [get_clocks tmg_clk]

@@ -1,0 +1,37 @@
+# QoS accounting slice, hardened once and placed eight times
+kind = "block"
+kit = "asap7"
+# twice the planned 36,000 cells, as a ceiling
+cells = 72000
+
+# functional clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# slice share of the 2.5% drop per rail
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# fixed latency within a slice
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 11
+
+# one 1,024-record round plus fill
+[[goal]]
+figure = "bench_round_cycles"
+max = 1035
