@@ -167,3 +167,4 @@ FORCE:
 include checks/checks.mk
 include tools/checks.mk
 include tools/eqcheck.mk
+include ci.mk

@@ -10,8 +10,8 @@ later edges are counted from it.
 Parameters
 ----------
 
-``SUBBANDS`` is the number of weight lanes. It is set in ``qau_pkg`` (default
-8, accepted 2 to 9) and never overridden, since a hardened block takes no
+``SUBBANDS`` is the number of weight lanes. It is set in ``qau_pkg`` (9,
+accepted 2 to 9) and never overridden, since a hardened block takes no
 parameter. Every record format below fits 80 bits at ``SUBBANDS = 9``.
 
 Slice ports
