@@ -28,7 +28,7 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - -
      - 11,070 with macros, 7,753 cells
-     - `synthesis`_
+     - `Synthesis`_
    * - S2
      - slice
      - synthesis, SUBBANDS 9
@@ -38,7 +38,7 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - -
      - 11,086 with macros, 7,824 cells
-     - `synthesis`_
+     - `Synthesis`_
    * - P1
      - slice
      - global placement, scan stitched
@@ -48,7 +48,7 @@ otherwise. A dash means the stage does not give the figure.
      - 0 (trial global route)
      - -
      - utilization 56.1%
-     - `slice placement`_
+     - `Slice placement`_
    * - R1
      - slice
      - detailed route
@@ -58,7 +58,7 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 2,144 markers
      - -
-     - `slice routing`_
+     - `Slice routing`_
    * - R2
      - slice
      - detailed route, GDS
@@ -68,7 +68,7 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 0
      - 1,667
-     - `slice routing`_
+     - `Slice routing`_
    * - F1
      - slice
      - sign-off, first
@@ -78,7 +78,7 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 1 deck marker
      - 1,667
-     - `slice sign-off`_
+     - `Slice sign-off`_
    * - F2
      - slice
      - sign-off, second
@@ -88,7 +88,7 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 0
      - 1,667
-     - `slice sign-off`_
+     - `Slice sign-off`_
    * - T1
      - top
      - global placement, scan stitched
@@ -98,12 +98,11 @@ otherwise. A dash means the stage does not give the figure.
      - 0 (estimate)
      - -
      - strip 54%
-     - `top placement`_
+     - `Top placement`_
 
 Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F2)
 and ``qau_top_place.png`` (run T1).
 
-.. _synthesis:
 
 Synthesis
 ---------
@@ -118,7 +117,6 @@ parameter cannot close the gap. SUBBANDS went to 9, the end of its range
 (run S2, 7,824 cells), and the specification now gives the planned size
 as about 7,800 cells a slice, with the reason.
 
-.. _slice placement:
 
 Slice placement
 ---------------
@@ -140,7 +138,6 @@ needs. The A to O cycle, which the plan called critical, has ample slack,
 because the bank mux is a one-hot AND-OR on registered selects and the banks
 sit around the band that holds it.
 
-.. _slice routing:
 
 Slice routing
 -------------
@@ -153,8 +150,6 @@ of the macro's own supply pins. Elsewhere no track crosses a pin and the vias
 land outside. The route stage now puts a V4 blockage over each macro pin
 column during detailed routing and removes it afterwards. The next route had
 no marker, and detailed routing fell from 57 to 11 s.
-
-.. _slice sign-off:
 
 Slice sign-off
 --------------
@@ -177,7 +172,6 @@ but ``record``, which needs this folder's ``signoff.csv``::
 
 Not run at that point: the static IR run with one bank clocked every cycle.
 
-.. _top placement:
 
 Top placement
 -------------
