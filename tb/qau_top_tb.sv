@@ -13,7 +13,8 @@ module qau_top_tb;
   localparam int ROUND_SIZE = 1024;
   localparam int ROUND_LIMIT = 1037;
   localparam int GCFG_LATENCY = 3;
-  localparam int RESET_SETTLE = 8;
+  localparam int RESET_SETTLE = 3;
+  localparam int OPENING_SETTLE = 8;
   localparam int RELEASE_DROPPED = 3;
   localparam int SLOT_DELIVERY = 10;
   localparam int SLOT_ACCEPT_EDGE = 3;
@@ -29,25 +30,31 @@ module qau_top_tb;
   localparam int VECTOR_PERIOD_PS = 909;
 
   // stimulus word
+  localparam int END_BIT = 0;
+  localparam int END_SUBBANDS_LOW = 8;
+  localparam int REPEAT_LOW = 1;
+  localparam int OP_LOW = 13;
+  localparam int OP_A_LOW = 17;
+  localparam int OP_B_LOW = 25;
+  localparam int CORE_RST_BIT = 33;
+  localparam int TEST_MODE_BIT = 34;
+  localparam int PROBE_BIT = 35;
+  localparam int GCFG_VALID_BIT = 36;
+  localparam int GCFG_WRITE_BIT = 37;
+  localparam int GCFG_ADDR_LOW = 38;
+  localparam int GCFG_WDATA_LOW = 48;
+  localparam int FB_BROADCAST_BIT = 112;
+  localparam int FB_LOW = 113;
   localparam int FB_BITS = 81;
-  localparam int PROBE_BIT = 648;
-  localparam int GCFG_VALID_BIT = 649;
-  localparam int GCFG_WRITE_BIT = 650;
-  localparam int GCFG_ADDR_LOW = 651;
-  localparam int GCFG_WDATA_LOW = 661;
-  localparam int CORE_RST_N_BIT = 725;
-  localparam int OP_LOW = 726;
-  localparam int OP_A_LOW = 730;
-  localparam int OP_B_LOW = 738;
-  localparam int REPEAT_LOW = 754;
-  localparam int END_BIT = 767;
 
-  // expected word
-  localparam int AL_BITS = 84;
-  localparam int GCFG_KNOWN_BIT = 672;
-  localparam int GCFG_DATA_KNOWN_BIT = 673;
-  localparam int GCFG_RVALID_BIT = 674;
-  localparam int GCFG_RDATA_LOW = 675;
+  // expected word, per slice a skip flag, a data skip flag, al_valid and al_data[66:4]
+  localparam int GCFG_SKIP_BIT = 13;
+  localparam int GCFG_DATA_SKIP_BIT = 14;
+  localparam int GCFG_RVALID_BIT = 15;
+  localparam int GCFG_RDATA_LOW = 16;
+  localparam int AL_BROADCAST_BIT = 80;
+  localparam int AL_LOW = 81;
+  localparam int AL_BITS = 66;
 
   // tmg_clk operations
   localparam int OP_SLOT = 1;
@@ -334,11 +341,17 @@ module qau_top_tb;
         break;
       end
       if (word[END_BIT]) begin
-        vector_subbands = int'(word[7:0]);
+        vector_subbands = int'(word[END_SUBBANDS_LOW +: 8]);
         break;
       end
       repeat_count = int'(word[REPEAT_LOW +: 12]) + 1;
       word[REPEAT_LOW +: 12] = '0;
+      if (word[FB_BROADCAST_BIT]) begin
+        word[FB_BROADCAST_BIT] = 1'b0;
+        for (int k = 1; k < SLICES; k++) begin
+          word[FB_LOW + FB_BITS * k +: FB_BITS] = word[FB_LOW +: FB_BITS];
+        end
+      end
       for (int r = 0; r < repeat_count; r++) begin
         if (edge_count < DEPTH) begin
           stimulus[edge_count] = word;
@@ -371,6 +384,12 @@ module qau_top_tb;
       end
       repeat_count = int'(word[REPEAT_LOW +: 12]) + 1;
       word[REPEAT_LOW +: 12] = '0;
+      if (word[AL_BROADCAST_BIT]) begin
+        word[AL_BROADCAST_BIT] = 1'b0;
+        for (int k = 1; k < SLICES; k++) begin
+          word[AL_LOW + AL_BITS * k +: AL_BITS] = word[AL_LOW +: AL_BITS];
+        end
+      end
       for (int r = 0; r < repeat_count; r++) begin
         if (expect_count < DEPTH) begin
           expected[expect_count] = word;
@@ -409,11 +428,11 @@ module qau_top_tb;
     reset_lows.delete();
     reset_highs.delete();
     for (int e = 0; e < edge_count; e++) begin
-      if (!stimulus[e][CORE_RST_N_BIT] && low < 0) begin
+      if (stimulus[e][CORE_RST_BIT] && low < 0) begin
         low = e;
         reset_start[e] = 1'b1;
       end
-      if (stimulus[e][CORE_RST_N_BIT] && low >= 0) begin
+      if (!stimulus[e][CORE_RST_BIT] && low >= 0) begin
         reset_lows.push_back(low);
         reset_highs.push_back(e);
         low = -1;
@@ -424,9 +443,10 @@ module qau_top_tb;
       reset_highs.push_back(DEPTH);
     end
 
-    // nothing is judged before the first reset has acted
+    // Nothing is judged before the first reset has acted. Later resets leave
+    // only the outputs of the first three edges after core_rst_n falls open.
     for (int e = 0; e < DEPTH; e++) begin
-      unjudged[e] = reset_lows.size() == 0 || e < reset_lows[0] + RESET_SETTLE;
+      unjudged[e] = reset_lows.size() == 0 || e < reset_lows[0] + OPENING_SETTLE;
     end
     foreach (reset_lows[i]) begin
       for (int e = reset_lows[i]; e < DEPTH && e <= reset_highs[i] + RELEASE_DROPPED; e++) begin
@@ -448,17 +468,19 @@ module qau_top_tb;
       word = stimulus[edge_index];
     end else begin
       word = '0;
-      word[CORE_RST_N_BIT] = core_rst_n;
+      word[CORE_RST_BIT] = !core_rst_n;
+      word[TEST_MODE_BIT] = test_mode;
     end
     for (int k = 0; k < SLICES; k++) begin
-      fb_data[k] = word[FB_BITS * k +: 80];
-      fb_valid[k] = word[FB_BITS * k + 80];
+      fb_data[k] = word[FB_LOW + FB_BITS * k +: 80];
+      fb_valid[k] = word[FB_LOW + FB_BITS * k + 80];
     end
     gcfg_valid = word[GCFG_VALID_BIT];
     gcfg_write = word[GCFG_WRITE_BIT];
     gcfg_addr = word[GCFG_ADDR_LOW +: 10];
     gcfg_wdata = word[GCFG_WDATA_LOW +: 64];
-    core_rst_n = word[CORE_RST_N_BIT];
+    core_rst_n = !word[CORE_RST_BIT];
+    test_mode = word[TEST_MODE_BIT];
 
     if (word[OP_LOW +: 4] != 4'd0) begin
       if (ops_issued != ops_done) begin
@@ -474,45 +496,46 @@ module qau_top_tb;
   // expected outputs of the cycle launched by this edge
   task automatic compare_expected(input int edge_index);
     logic [WORD_BITS-1:0] word;
+    logic [AL_BITS-1:0]   slot;
     logic [79:0]          want;
+    logic [79:0]          got;
     string                name;
 
     word = expected[edge_index];
     for (int k = 0; k < SLICES; k++) begin
-      if (!word[AL_BITS * k + 81]) begin
+      slot = word[AL_LOW + AL_BITS * k +: AL_BITS];
+      if (slot[0]) begin
         continue;
       end
       compared++;
       name = $sformatf("al%0d", k);
-      want = word[AL_BITS * k +: 80];
-      compare_field(edge_index, {name, "_valid"}, 80'(word[AL_BITS * k + 80]), 80'(al_valid[k]));
-      if (word[AL_BITS * k + 80] && want[79:77] == KIND_ALLOC) begin
-        compare_field(edge_index, {name, " alloc.type"}, 80'(want[79:77]), 80'(al_data[k][79:77]));
-        compare_field(edge_index, {name, " alloc.channel"}, 80'(want[76:67]), 80'(al_data[k][76:67]));
-        compare_field(edge_index, {name, " alloc.priority"}, 80'(want[66:64]), 80'(al_data[k][66:64]));
-        compare_field(edge_index, {name, " alloc.best_subband"}, 80'(want[63:60]), 80'(al_data[k][63:60]));
-        compare_field(edge_index, {name, " alloc.best_weight"}, 80'(want[59:49]), 80'(al_data[k][59:49]));
-        compare_field(edge_index, {name, " alloc.second_subband"}, 80'(want[48:45]), 80'(al_data[k][48:45]));
-        compare_field(edge_index, {name, " alloc.second_weight"}, 80'(want[44:34]), 80'(al_data[k][44:34]));
-        compare_field(edge_index, {name, " alloc.eligible"}, 80'(want[33:14]), 80'(al_data[k][33:14]));
-        compare_field(edge_index, {name, " alloc.spare"}, 80'(want[13:0]), 80'(al_data[k][13:0]));
-      end else if (word[AL_BITS * k + 80] && want[79:77] == KIND_QOS_RSP) begin
-        compare_field(edge_index, {name, " qos_rsp.type"}, 80'(want[79:77]), 80'(al_data[k][79:77]));
-        compare_field(edge_index, {name, " qos_rsp.channel"}, 80'(want[76:67]), 80'(al_data[k][76:67]));
-        compare_field(edge_index, {name, " qos_rsp.gbr"}, 80'(want[66:47]), 80'(al_data[k][66:47]));
-        compare_field(edge_index, {name, " qos_rsp.mbr"}, 80'(want[46:27]), 80'(al_data[k][46:27]));
-        compare_field(edge_index, {name, " qos_rsp.budget"}, 80'(want[26:11]), 80'(al_data[k][26:11]));
-        compare_field(edge_index, {name, " qos_rsp.shift"}, 80'(want[10:7]), 80'(al_data[k][10:7]));
-        compare_field(edge_index, {name, " qos_rsp.priority"}, 80'(want[6:4]), 80'(al_data[k][6:4]));
-        compare_field(edge_index, {name, " qos_rsp.spare"}, 80'(want[3:0]), 80'(al_data[k][3:0]));
+      compare_field(edge_index, {name, "_valid"}, 80'(slot[2]), 80'(al_valid[k]));
+      if (!slot[2] || slot[1] || al_valid[k] !== 1'b1) begin
+        continue;
+      end
+
+      // type and channel are checked against the record in flight
+      want = 80'(slot[AL_BITS-1:3]) << 4;
+      got = al_data[k];
+      if (got[79:77] == KIND_QOS_RSP) begin
+        compare_field(edge_index, {name, " qos_rsp.gbr"}, 80'(want[66:47]), 80'(got[66:47]));
+        compare_field(edge_index, {name, " qos_rsp.mbr"}, 80'(want[46:27]), 80'(got[46:27]));
+        compare_field(edge_index, {name, " qos_rsp.budget"}, 80'(want[26:11]), 80'(got[26:11]));
+        compare_field(edge_index, {name, " qos_rsp.shift"}, 80'(want[10:7]), 80'(got[10:7]));
+        compare_field(edge_index, {name, " qos_rsp.priority"}, 80'(want[6:4]), 80'(got[6:4]));
       end else begin
-        compare_field(edge_index, {name, "_data"}, want, al_data[k]);
+        compare_field(edge_index, {name, " alloc.priority"}, 80'(want[66:64]), 80'(got[66:64]));
+        compare_field(edge_index, {name, " alloc.best_subband"}, 80'(want[63:60]), 80'(got[63:60]));
+        compare_field(edge_index, {name, " alloc.best_weight"}, 80'(want[59:49]), 80'(got[59:49]));
+        compare_field(edge_index, {name, " alloc.second_subband"}, 80'(want[48:45]), 80'(got[48:45]));
+        compare_field(edge_index, {name, " alloc.second_weight"}, 80'(want[44:34]), 80'(got[44:34]));
+        compare_field(edge_index, {name, " alloc.eligible"}, 80'(want[33:14]), 80'(got[33:14]));
       end
     end
 
-    if (word[GCFG_KNOWN_BIT]) begin
+    if (!word[GCFG_SKIP_BIT]) begin
       compare_field(edge_index, "gcfg_rvalid", 80'(word[GCFG_RVALID_BIT]), 80'(gcfg_rvalid));
-      if (word[GCFG_DATA_KNOWN_BIT]) begin
+      if (!word[GCFG_DATA_SKIP_BIT]) begin
         compare_field(edge_index, "gcfg_rdata", 80'(word[GCFG_RDATA_LOW +: 64]), 80'(gcfg_rdata));
       end
     end
@@ -529,7 +552,7 @@ module qau_top_tb;
     if (source < 0 || source >= edge_count || !stimulus[source][PROBE_BIT] || blocked[source]) begin
       return;
     end
-    record = stimulus[source][79:0];
+    record = stimulus[source][FB_LOW +: 80];
 
     if (record[79:77] == KIND_QOS_WR) begin
       probe_gbr = int'(record[66:47]);
@@ -648,6 +671,9 @@ module qau_top_tb;
         report_bench(edge_index, $sformatf("slice %0d: output type %0d for a record of type %0d",
                                            k, al_data[k][79:77], record.kind));
       end
+      if (al_data[k][79:77] == KIND_ALLOC ? al_data[k][13:0] != 14'd0 : al_data[k][3:0] != 4'd0) begin
+        report_bench(edge_index, $sformatf("al%0d_data 0x%0h has spare bits set", k, al_data[k]));
+      end
       if (record.round_end) begin
         rounds_done++;
         if (edge_index - record.round_start + 1 > round_cycles_max) begin
@@ -691,8 +717,8 @@ module qau_top_tb;
       return;
     end
     for (int k = 0; k < SLICES; k++) begin
-      data = stimulus[edge_index][FB_BITS * k +: 80];
-      if (!stimulus[edge_index][FB_BITS * k + 80] || !(data[79:77] inside {KIND_ACK, KIND_TENT, KIND_QOS_RD})) begin
+      data = stimulus[edge_index][FB_LOW + FB_BITS * k +: 80];
+      if (!stimulus[edge_index][FB_LOW + FB_BITS * k + 80] || !(data[79:77] inside {KIND_ACK, KIND_TENT, KIND_QOS_RD})) begin
         round_length[k] = 0;
         continue;
       end

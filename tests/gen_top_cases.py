@@ -29,15 +29,21 @@ TMG_PS = 4069
 TMG_HIGH_PS = 2034
 TMG_LOW_PS = TMG_PS - TMG_HIGH_PS
 
-# Core reset at the pins. The first edge after core_rst_n that reaches a
-# slice is not specified, so outputs are not judged for a few cycles after
-# the assertion and gcfg stays quiet around it.
+# Core reset at the pins. Outputs launched by the first three edges after
+# core_rst_n falls are not specified, and gcfg stays quiet around a reset. The
+# opening reset starts from an unknown state, so it is given a few more.
 RESET_MIN = 272
 RELEASE_DROPPED = 3
 RELEASE_ACCEPTED = 4
 RESET_TAKE = 2
-RESET_SETTLE = 8
+RESET_SETTLE = 3
+OPENING_SETTLE = 8
 GCFG_RESET_GUARD = 8
+
+# With test_mode high the core reset synchronizer is bypassed and the release
+# comes two edges sooner. Records are kept off the ports through both cases.
+TEST_MODE_EARLIER = 2
+TEST_MODE_LEAD = 4
 
 # A curve write sampled by the top at edge n is used from n + 6 and by
 # nothing sampled up to n - 4. The model takes it at the slices at n + 3.
@@ -69,26 +75,37 @@ OP_TMG_RESET = 3
 OP_TMG_ASSERT = 4
 OP_TMG_RELEASE = 5
 
-# Word layout, shared with tb/qau_top_tb.sv
-FB_BITS = 81
-PROBE_BIT = 648
-GCFG_VALID_BIT = 649
-GCFG_WRITE_BIT = 650
-GCFG_ADDR_LOW = 651
-GCFG_WDATA_LOW = 661
-CORE_RST_N_BIT = 725
-OP_LOW = 726
-OP_A_LOW = 730
-OP_B_LOW = 738
-REPEAT_LOW = 754
-END_BIT = 767
+# Stimulus word, shared with tb/qau_top_tb.sv. Fields that are mostly zero sit
+# low and the records high, so that an idle or broadcast cycle writes a short line.
+END_BIT = 0
+END_SUBBANDS_LOW = 8
+REPEAT_LOW = 1
 REPEAT_MAX = 1 << 12
+OP_LOW = 13
+OP_A_LOW = 17
+OP_B_LOW = 25
+CORE_RST_BIT = 33
+TEST_MODE_BIT = 34
+PROBE_BIT = 35
+GCFG_VALID_BIT = 36
+GCFG_WRITE_BIT = 37
+GCFG_ADDR_LOW = 38
+GCFG_WDATA_LOW = 48
+FB_BROADCAST_BIT = 112
+FB_LOW = 113
+FB_BITS = 81
 
-AL_BITS = 84
-GCFG_KNOWN_BIT = 672
-GCFG_DATA_KNOWN_BIT = 673
-GCFG_RVALID_BIT = 674
-GCFG_RDATA_LOW = 675
+# Expected word. Each slice holds a skip flag, a data skip flag, al_valid and
+# al_data[66:4]. Type and channel are checked against the record in flight.
+GCFG_SKIP_BIT = 13
+GCFG_DATA_SKIP_BIT = 14
+GCFG_RVALID_BIT = 15
+GCFG_RDATA_LOW = 16
+AL_BROADCAST_BIT = 80
+AL_LOW = 81
+AL_BITS = 66
+AL_FIELD_LOW = 4
+AL_FIELD_BITS = 63
 
 # Probe channel: TENT records of one byte on a GBR channel with no other
 # cap, so its eligible bytes are its deficit and each slot top-up shows.
@@ -100,6 +117,20 @@ PROBE_CQI = [9, 3, 12, 7, 15, 1, 5, 11, 2]
 RISING_CURVE = [(-512, 0), (-64, 6), (0, 20), (32, 40), (64, 64), (128, 96), (192, 140), (256, 200)]
 STEEP_CURVE = [(-512, 30), (-96, 50), (-32, 90), (0, 120), (16, 160), (48, 200), (96, 230), (160, 255)]
 
+# Three curves in which every threshold bit and every boost bit of every point
+# is set in one curve and clear in another. Neighbouring boosts differ, so a
+# record on a threshold and one just below it tell the points apart.
+THRESHOLD_CURVES = [
+    [(24, 83), (76, 243), (114, 39), (249, 102), (334, 167), (373, 13), (389, 19), (390, 211)],
+    [(-178, 172), (-126, 12), (-120, 216), (94, 153), (187, 88), (194, 242), (214, 236), (233, 44)],
+    [(-349, 138), (-333, 25), (-323, 94), (-256, 150), (-255, 15), (-248, 233), (-216, 130), (-200, 55)],
+]
+
+# Channels of the curve records, one per budget. Between them they give every
+# delay ratio that the curves above need.
+THRESHOLD_CHANNEL_BASE = 0x201
+THRESHOLD_BUDGETS = (6912, 9, 13, 51200, 29696, 7)
+
 
 # Stimulus
 
@@ -109,7 +140,9 @@ class TopCase:
         self.fb = []
         self.probe = []
         self.gcfg = []
-        self.rst_n = []
+        self.core_rst = []
+        self.test_mode = []
+        self.short_resets = set()
         self.ops = []
 
     def grow(self, edge):
@@ -117,7 +150,8 @@ class TopCase:
             self.fb.append([None] * SLICES)
             self.probe.append(False)
             self.gcfg.append(None)
-            self.rst_n.append(1)
+            self.core_rst.append(0)
+            self.test_mode.append(0)
             self.ops.append(None)
 
     def record(self, edge, slice_index, data):
@@ -141,10 +175,16 @@ class TopCase:
         self.grow(edge)
         self.ops[edge] = (code, a, b)
 
-    def core_reset(self, start, cycles):
-        self.grow(start + cycles)
+    def core_reset(self, start, cycles, short=False, test_mode=False):
+        """core_rst_n low from the edge start on; short allows less than the minimum."""
+        self.grow(start + cycles + TEST_MODE_LEAD)
         for edge in range(start, start + cycles):
-            self.rst_n[edge] = 0
+            self.core_rst[edge] = 1
+        if short:
+            self.short_resets.add(start)
+        if test_mode:
+            for edge in range(start - TEST_MODE_LEAD, start + cycles + TEST_MODE_LEAD):
+                self.test_mode[edge] = 1
         return start + cycles
 
     def busy(self, edge, slice_index=0):
@@ -166,6 +206,44 @@ def write_curve(case, edge, points, junk=0):
     for index, (threshold, boost) in enumerate(points):
         case.request(edge + index, 1, index, (junk << 18) | qm.curve_data(threshold, boost))
     return edge + len(points)
+
+
+def delays_by_log():
+    delays = {}
+    for delay in range((1 << 16) - 1, -1, -1):
+        delays[qm.lg(delay)] = delay
+    return delays
+
+
+def threshold_curves(case, edge):
+    """Records on and just below every threshold of each curve, on all slices."""
+    rng = random.Random(2500)
+    delays = delays_by_log()
+    channels = [THRESHOLD_CHANNEL_BASE + 16 * index for index in range(len(THRESHOLD_BUDGETS))]
+    for index, (channel, budget) in enumerate(zip(channels, THRESHOLD_BUDGETS)):
+        case.everywhere(edge, qm.qos_write_record(channel, gbr=0, mbr=BYTES_MAX, budget=budget, shift=4,
+                                                  priority=index, new_bearer=True))
+        case.everywhere(edge + 1, qm.csi_record(channel, near_cqis(rng)))
+        edge += 2
+
+    # ACK and TENT records stay clear of the window around each write
+    edge += CURVE_FREE_BEFORE
+    for curve in THRESHOLD_CURVES:
+        write_curve(case, edge, curve)
+        read_curve(case, edge + qm.CURVE_POINTS)
+        edge += qm.CURVE_POINTS + CURVE_FREE_AFTER
+        for threshold, _ in curve:
+            for ratio in (threshold, threshold - 1):
+                for channel, budget in zip(channels, THRESHOLD_BUDGETS):
+                    if ratio + qm.lg(budget) in delays:
+                        break
+                else:
+                    raise ValueError(f"no budget gives the delay ratio {ratio}")
+                case.everywhere(edge, qm.tent_record(channel, 0, rng.randint(0, 300000),
+                                                     delays[ratio + qm.lg(budget)]))
+                edge += 1
+        edge += CURVE_FREE_BEFORE + 1
+    return edge
 
 
 def read_curve(case, edge):
@@ -191,6 +269,11 @@ def final_reads(case, edge):
 
 
 # Channel sets of a slice
+
+def near_cqis(rng):
+    base = rng.randint(0, 15)
+    return [min(15, max(0, base + rng.randint(-1, 1))) for _ in range(9)]
+
 
 def acked_bytes(rng):
     """Mostly small ACKs, and some large enough to reach the upper counter bits."""
@@ -348,10 +431,10 @@ class Timeline:
     def __init__(self, case):
         self.windows = []
         low = None
-        for edge, level in enumerate(case.rst_n):
-            if level == 0 and low is None:
+        for edge, level in enumerate(case.core_rst):
+            if level and low is None:
                 low = edge
-            if level == 1 and low is not None:
+            if not level and low is not None:
                 self.windows.append((low, edge))
                 low = None
         if low is not None:
@@ -359,19 +442,28 @@ class Timeline:
         if not self.windows or self.windows[0][0] != 0:
             raise ValueError(f"{case.name}: the run must open with a core reset")
         for low, high in self.windows:
-            if high - low < RESET_MIN:
+            if high - low < RESET_MIN and low not in case.short_resets:
                 raise ValueError(f"{case.name}: core reset of {high - low} cycles at edge {low}")
+        if self.windows[-1][0] in case.short_resets:
+            raise ValueError(f"{case.name}: the last core reset must have the minimum length")
 
         count = len(case.fb)
         self.slice_rst = [False] * count
         self.blocked = [False] * count
         self.unjudged = [False] * count
         for low, high in self.windows:
+            release = high + RELEASE_DROPPED
+            if case.test_mode[low]:
+                release -= TEST_MODE_EARLIER
+                for edge in range(low, min(count, high + RELEASE_ACCEPTED + 1)):
+                    if any(data is not None for data in case.fb[edge]):
+                        raise ValueError(f"{case.name}: record at edge {edge} in the test-mode reset at {low}")
             for edge in range(low, min(count, high + RELEASE_DROPPED + 1)):
                 self.blocked[edge] = True
-                if edge >= low + RESET_TAKE:
-                    self.slice_rst[edge] = True
-            for edge in range(low, min(count, low + RESET_SETTLE)):
+            for edge in range(low + RESET_TAKE, min(count, release + 1)):
+                self.slice_rst[edge] = True
+            settle = OPENING_SETTLE if low == 0 else RESET_SETTLE
+            for edge in range(low, min(count, low + settle)):
                 self.unjudged[edge] = True
             for edge in range(max(0, low - GCFG_RESET_GUARD), min(count, low + GCFG_RESET_GUARD + 1)):
                 if case.gcfg[edge] is not None:
@@ -439,10 +531,11 @@ def counter_of(address):
 
 class Expected:
     def __init__(self, count):
-        self.al = [[(False, 0, 0)] * SLICES for _ in range(count)]
+        self.al = [[(False, False, 0, 0)] * SLICES for _ in range(count)]
         self.gcfg = [(False, False, 0, 0)] * count
         self.sums = [0] * (2 * SLICES * CLASSES)
         self.checked = 0
+        self.valid_only = 0
         self.probe_masked = 0
 
 
@@ -473,16 +566,19 @@ def expect_case(case, subbands):
             results = [run[edge][slice_index] for run in runs]
             (al_valid, al_data, st_valid, st_class, st_bytes, st_late), known = results[0]
             agree = all(result == results[0] for result in results)
+            valid_agree = all(result[0][0] == al_valid for result in results)
             probe = source >= 0 and case.probe[source]
-            judged = not timeline.unjudged[edge] and edge >= RESET_SETTLE
+            judged = not timeline.unjudged[edge]
             if known and not agree and not probe:
                 raise ValueError(f"{case.name}: slice {slice_index} edge {edge}: a non-probe output depends on slot timing")
             if judged and not known and edge > timeline.last_release + LATENCY:
                 raise ValueError(f"{case.name}: slice {slice_index} edge {edge}: the model cannot predict this output")
-            if known and agree and judged:
-                expected.al[edge][slice_index] = (True, al_valid, al_data)
-                expected.checked += al_valid
-            elif probe and al_valid:
+            if judged and valid_agree:
+                data_known = known and agree
+                expected.al[edge][slice_index] = (True, data_known, al_valid, al_data if data_known else 0)
+                expected.checked += al_valid and data_known
+                expected.valid_only += al_valid and not data_known and not probe
+            if probe and al_valid and not (known and agree and judged):
                 expected.probe_masked += 1
             if st_valid:
                 certain = known and all(result[0][2:] == results[0][0][2:] and result[1] for result in results)
@@ -499,7 +595,7 @@ def expect_case(case, subbands):
 
     # gcfg responses
     for edge in range(count):
-        if not timeline.unjudged[edge] and edge >= RESET_SETTLE:
+        if not timeline.unjudged[edge]:
             expected.gcfg[edge] = (True, True, 0, 0)
     by_counter = {}
     for edge, address, amount, certain in events:
@@ -554,16 +650,19 @@ def compress(words):
 def stim_words(case):
     words = []
     for edge in range(len(case.fb)):
+        fields = [0 if data is None else (1 << 80) | data for data in case.fb[edge]]
         word = 0
-        for slice_index, data in enumerate(case.fb[edge]):
-            if data is not None:
-                word |= ((1 << 80) | data) << (FB_BITS * slice_index)
+        if fields[0] and len(set(fields)) == 1:
+            word |= (1 << FB_BROADCAST_BIT) | (fields[0] << FB_LOW)
+        else:
+            for slice_index, field in enumerate(fields):
+                word |= field << (FB_LOW + FB_BITS * slice_index)
         word |= int(case.probe[edge]) << PROBE_BIT
         if case.gcfg[edge] is not None:
             write, address, wdata = case.gcfg[edge]
             word |= (1 << GCFG_VALID_BIT) | (write << GCFG_WRITE_BIT)
             word |= (address << GCFG_ADDR_LOW) | (wdata << GCFG_WDATA_LOW)
-        word |= case.rst_n[edge] << CORE_RST_N_BIT
+        word |= (case.core_rst[edge] << CORE_RST_BIT) | (case.test_mode[edge] << TEST_MODE_BIT)
         if case.ops[edge] is not None:
             code, a, b = case.ops[edge]
             word |= (code << OP_LOW) | (a << OP_A_LOW) | (b << OP_B_LOW)
@@ -574,11 +673,18 @@ def stim_words(case):
 def expect_words(expected):
     words = []
     for edge, row in enumerate(expected.al):
+        fields = []
+        for known, data_known, valid, data in row:
+            output = qm.field(data, AL_FIELD_LOW + AL_FIELD_BITS - 1, AL_FIELD_LOW)
+            fields.append(int(not known) | (int(not data_known) << 1) | (valid << 2) | (output << 3))
         word = 0
-        for slice_index, (known, valid, data) in enumerate(row):
-            word |= ((int(known) << 81) | (valid << 80) | data) << (AL_BITS * slice_index)
+        if fields[0] and len(set(fields)) == 1:
+            word |= (1 << AL_BROADCAST_BIT) | (fields[0] << AL_LOW)
+        else:
+            for slice_index, field in enumerate(fields):
+                word |= field << (AL_LOW + AL_BITS * slice_index)
         known, data_known, rvalid, rdata = expected.gcfg[edge]
-        word |= (int(known) << GCFG_KNOWN_BIT) | (int(data_known) << GCFG_DATA_KNOWN_BIT)
+        word |= (int(not known) << GCFG_SKIP_BIT) | (int(not data_known) << GCFG_DATA_SKIP_BIT)
         word |= (rvalid << GCFG_RVALID_BIT) | (rdata << GCFG_RDATA_LOW)
         words.append(word)
     return words
@@ -586,10 +692,10 @@ def expect_words(expected):
 
 def write_case(case, out_dir, subbands):
     expected = expect_case(case, subbands)
-    stim = compress(stim_words(case)) + [(1 << END_BIT) | subbands]
+    stim = compress(stim_words(case)) + [(1 << END_BIT) | (subbands << END_SUBBANDS_LOW)]
     expect = compress(expect_words(expected))
     summary = (f"// SUBBANDS = {subbands}, {len(case.fb)} cycles, {expected.checked} records checked, "
-               f"{expected.probe_masked} probe outputs left to the bench")
+               f"{expected.valid_only} checked for al_valid only, {expected.probe_masked} probe outputs left to the bench")
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     for suffix, words in (("stim", stim), ("expect", expect)):
@@ -618,20 +724,20 @@ def workload():
     write_curve(case, edge, RISING_CURVE)
     read_curve(case, edge + qm.CURVE_POINTS)
 
-    # QoS and CSI of every channel, different on each slice
-    start = edge
-    for slice_index, rng in enumerate(rngs):
-        edge = start
-        for channel in range(CHANNELS):
-            gbr = rng.randint(500, 20000) if (channel + slice_index) % 3 else 0
-            case.record(edge, slice_index, qm.qos_write_record(
-                channel, gbr=gbr, mbr=rng.randint(max(gbr, 2000), 60000),
-                budget=0 if (channel + slice_index) % 7 == 0 else rng.randint(200, 20000),
-                shift=(channel + slice_index) % 16, priority=(channel // 16 + slice_index) % 8))
-            edge += 1
-        for channel in range(CHANNELS):
-            case.record(edge, slice_index, qm.csi_record(channel, [rng.randint(0, 15) for _ in range(9)]))
-            edge += 1
+    # QoS and CSI of every channel, alike on all slices. Half the channels take
+    # CQIs from a window of three neighbours, for ties and near weights.
+    setup = random.Random(1100)
+    for channel in range(CHANNELS):
+        gbr = setup.randint(500, 20000) if channel % 3 else 0
+        case.everywhere(edge + channel, qm.qos_write_record(
+            channel, gbr=gbr, mbr=setup.randint(max(gbr, 2000), 60000),
+            budget=0 if channel % 7 == 0 else setup.randint(200, 20000),
+            shift=channel % 16, priority=(channel // 16) % 8))
+    edge += CHANNELS
+    for channel in range(CHANNELS):
+        case.everywhere(edge + channel, qm.csi_record(channel, near_cqis(setup) if channel % 2 else
+                                                      [setup.randint(0, 15) for _ in range(9)]))
+    edge += CHANNELS
 
     # two rounds, one record a channel, with a slot between them
     for round_index in range(2):
@@ -721,6 +827,9 @@ def counters():
     read_curve(case, gap_end + 2)
     edge = fill(case, gap_end, 300, traffic)
 
+    # thresholds whose low bits matter
+    edge = threshold_curves(case, edge)
+
     edge = final_reads(case, edge)
     case.grow(edge)
     return case
@@ -797,6 +906,17 @@ def resets():
         edge = probe_run(case, edge, math.ceil(end / CORE_PS) + 3)
     edge = probe_run(case, edge, edge + 20)
 
+    # Short core resets in mid-traffic, after which only al_valid is known. With
+    # test_mode high a one-cycle pulse reaches the slices as one reset cycle.
+    # The epoch still depends on the strobes above, so QOS_RD records lead in.
+    for cycles in (1, 2, 3, 5, 9):
+        edge = fill(case, edge, 24, traffic, safe=(edge, edge + 24) if cycles == 1 else None)
+        case.core_reset(edge, cycles, short=True)
+        edge = fill(case, edge, cycles + RELEASE_ACCEPTED + 1, traffic)
+    edge = fill(case, edge, 24, traffic)
+    edge = case.core_reset(edge, 1, short=True, test_mode=True) + RELEASE_ACCEPTED + 1
+    edge = fill(case, edge, 24, traffic)
+
     # both resets at their minimum length together, and a tmg reset over the core release
     start = edge
     release = case.core_reset(start, RESET_MIN)
@@ -871,7 +991,7 @@ def main(argv=None):
     for name in args.case or RUNS:
         cycles, expected = write_case(RUNS[name](), args.out, subbands)
         print(f"top_{name}: {cycles} cycles, {expected.checked} records checked, "
-              f"{expected.probe_masked} probe outputs left to the bench")
+              f"{expected.valid_only} for al_valid only, {expected.probe_masked} probe outputs left to the bench")
 
 
 if __name__ == "__main__":
