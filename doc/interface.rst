@@ -507,7 +507,7 @@ The weight of subband i (i below SUBBANDS) with CQI c_i is an 11-bit number::
     w_i = lg(RATE[c_i]) + 1120 - lg(avg) + boost       otherwise
 
 Here avg is the raw 35-bit field, so 1120 holds the 15 fraction bits and
-keeps w_i at 1 or more for every non-zero CQI. The best subband has the
+keeps w_i positive for every non-zero CQI (its least value is 233). The best subband has the
 largest weight and the second the largest among the rest. Ties go to the
 lower subband.
 

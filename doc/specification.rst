@@ -89,8 +89,8 @@ capture the record.
        registered.
    * - T1
      - n + 7
-     - First level of the top-two select, which finds the best two lanes of
-       each half.
+     - First level of the top-two select, which orders the lanes within
+       groups of two or three.
    * - T2
      - n + 8
      - Second level, which finds the best two lanes of the slice.
@@ -379,9 +379,10 @@ Top-two select
 ^^^^^^^^^^^^^^
 
 The output record carries the best subband and the second best, with their
-weights. Ties go to the lower subband. T1 finds the best two lanes in each
-half of the lanes (the lower half takes the extra lane when SUBBANDS is odd),
-and T2 merges the two pairs, preferring the lower half on a tie. When all
+weights. Ties go to the lower subband. T1 splits the lanes into groups of two or
+three (three groups of three at SUBBANDS = 9) and registers the order of the
+lanes within each group, and T2 merges the groups' best and second best,
+preferring the lower group on a tie. When all
 CQIs are 0 the best subband is 0 and the second is 1, both with weight 0.
 
 Statistics and counters
@@ -792,20 +793,25 @@ back-to-back ACK and TENT records, one a channel.
        cycles from pin to pin and gives the activity for power.
    * - top
      - counters
-     - Read-and-clear under full traffic, saturation, the address map and
-       curve writes to all slices.
+     - Read-and-clear under full traffic, the address map, and three curves
+       written to all slices, in which every threshold and boost bit is once
+       set and once clear, with records on and just below each threshold.
+       Saturation cannot be reached in a short run.
    * - top
      - resets
      - Core and tmg resets at their minimum lengths, alone and together, in
        mid-traffic and from a random start state, and an access in the first
-       cycle after each.
+       cycle after each. Short core_rst_n pulses of 1 to 9 cycles, with only
+       al_valid judged, and a one-cycle pulse with test_mode high, which
+       bypasses the synchronizer.
    * - top
      - slot_crossing
      - tmg_slot at each phase against core_clk, with a tmg reset in each
        cycle of the transfer. The strobe arrives once or is lost.
 
-The mutation check of sign-off runs on both benches. One mutant of the slice
-survives and is kept as a known weakness of the tests: the flag that a record
+The mutation check of sign-off runs on both benches. The survivors below are
+kept as known weaknesses of the tests, because no input reaches them. In the
+slice's draw: the flag that a record
 in U writes state, stuck at 1. A record that writes no state (QOS_RD, or a
 QOS_WR without the new-bearer bit) carries its channel's current state word
 unchanged through U, because forwarding has already given it the youngest
@@ -814,6 +820,16 @@ leaves every bank word and every output as it was. Only the SRAM write pins
 and the power differ, which no port shows. Dense QOS_RD and QOS_WR traffic on
 one word across all banks, slot strobes and resets at the minimum length did
 not expose it.
+
+In the top's draw, three survive. With a slice's st_valid stuck at 1, the
+counters see an event in every idle cycle, but its class, bytes and late bit
+are zero, so nothing is added. A bit of a lane weight stuck at 1 in the
+top-two compare turns A into A + 4, which changes the order only when two
+weights of one record differ by 1 to 3. Within one record the lanes share the
+average and the boost, so their weights differ by a difference of two rate
+logarithms (at least 5) or by at least 233 against a CQI of 0. An inverted
+bit in the hold value of a saturated violation counter shows only after
+2^32 - 1 events without a clear.
 
 In a four-state simulation that starts from unknown values, the clear
 sweep's address counter, which has no reset, stays unknown, so the memories
