@@ -609,7 +609,9 @@ Top
 ^^^
 
 core_rst_n and tmg_rst_n are asserted asynchronously and released through
-two-flop synchronizers. With test_mode high both synchronizers are bypassed.
+two-flop synchronizers. With test_mode high both synchronizers are bypassed,
+so a reset takes effect, and is released, two edges earlier than stated
+below, and a pulse of one cycle reaches the slices as one reset cycle.
 
 A core reset clears the slices, the counters and the curve. The
 synchronizer asserts at once, so alK_valid and gcfg_rvalid are low in every
