@@ -60,3 +60,91 @@ scan-sim-slice: $(SCAN_NETLISTS_qau_slice) $(CELL_MODELS)
 
 scan-sim-top: $(SCAN_NETLISTS_qau_top) $(CELL_MODELS)
 	$(call scan_simulation,qau_top)
+
+# Flat timing of the top with every slice copy, and the clock arrivals across
+# the levels, in one session for each mode and corner. The routed levels come
+# from their sign-off runs. FLAT_STAGE=place is a dry run on the placed top,
+# with ideal clocks and estimated parasitics at the top.
+FLAT_STAGE ?= final
+FLAT_DIR = $(CHECKS_DIR)/flat/$(FLAT_STAGE)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/top_full
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/slice_full
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SLICES := 8
+FLAT_THREADS ?= 4
+FLAT_PORT_WINDOW := 0.05
+FLAT_RC_slow := SS
+FLAT_RC_fast := FF
+FLAT_LIBS_slow = $(LIB_FILES)
+FLAT_LIBS_fast = $(FAST_LIB_FILES)
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).out))
+
+ifeq ($(FLAT_STAGE),place)
+FLAT_CLOCKS := ideal
+FLAT_TOP_NETLIST = $(FLAT_DIR)/qau_top.v
+flat_top_spef = $(FLAT_DIR)/qau_top.spef
+else
+FLAT_CLOCKS := propagated
+FLAT_TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
+flat_top_spef = $(FLAT_TOP_RUN)/parasitics/$(FLAT_RC_$(1)).spef
+endif
+
+# The placed top is read as it stands: a prerequisite on it would have make
+# redo the layout stages ahead of it.
+$(CHECKS_DIR)/flat/place/qau_top.v $(CHECKS_DIR)/flat/place/qau_top.spef &: FORCE
+	@mkdir -p $(@D)
+	@test -f $(TOP)/place.odb || { echo "no placed top: $(TOP)/place.odb"; exit 1; }
+	@FLAT_FROM_DB=$(TOP)/place.odb FLAT_TOP_NETLIST=$(@D)/qau_top.v FLAT_TOP_SPEF=$(@D)/qau_top.spef \
+	  FLAT_LIBS="$(LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(FLAT_THREADS) -log $(@D)/qau_top.log \
+	  checks/flat_timing.tcl > /dev/null || { tail -20 $(@D)/qau_top.log; exit 1; }
+
+# Each session runs to its end, and the target fails unless all four pass.
+$(FLAT_DIR)/%.out: $(if $(filter place,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST)) FORCE
+	@mkdir -p $(@D)
+	@echo "flat timing, mode $(word 1,$(subst _, ,$*)), corner $(word 2,$(subst _, ,$*))"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_SDC=constraints/qau_top_$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$(FLAT_RC_$(word 2,$(subst _, ,$*))).spef \
+	  FLAT_SLICES=$(FLAT_SLICES) FLAT_PORT_WINDOW=$(FLAT_PORT_WINDOW) FLAT_REPORTS=$(@D) \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(FLAT_THREADS) -log $(@D)/$*.log \
+	  checks/flat_timing.tcl > $@ 2>&1 || true
+	@grep -E '^(FIGURE|FAIL|note|FLAT TIMING)|level +registers|^(strip|g_slice)' $@ || tail -n 20 $@
+
+# The slice netlist read here must be the layout that the top's run placed.
+# Files that both runs read must be equal, and the built files that each run
+# read must still be the ones in the build folder.
+define flat_same_slice
+import hashlib, json, os, sys
+runs = {path: json.load(open(path))["inputs"] for path in sys.argv[1:]}
+failed = False
+for path, inputs in runs.items():
+    for name, digest in sorted(inputs.items()):
+        if name.startswith("build/") and os.path.exists(name):
+            if hashlib.sha256(open(name, "rb").read()).hexdigest() != digest:
+                print(f"FAIL {path} read an older {name}")
+                failed = True
+(slice_path, slice_inputs), (top_path, top_inputs) = runs.items()
+for name in sorted(slice_inputs.keys() & top_inputs.keys()):
+    if slice_inputs[name] != top_inputs[name]:
+        print(f"FAIL {name} differs between {slice_path} and {top_path}")
+        failed = True
+sys.exit(1 if failed else 0)
+endef
+export flat_same_slice
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_SESSIONS)
+	@failed=0; \
+	if [ $(FLAT_STAGE) != place ]; then \
+	  $(PYTHON) -c "$$flat_same_slice" $(FLAT_SLICE_RUN)/report.json $(FLAT_TOP_RUN)/report.json || failed=1; \
+	fi; \
+	for session in $^; do \
+	  [ "$$(tail -n 1 $$session)" = "FLAT TIMING PASS" ] || { echo "failed: $$session"; failed=1; }; \
+	done; \
+	if [ $(FLAT_STAGE) = place ]; then echo "dry run on the placed top, not a sign-off result"; fi; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi

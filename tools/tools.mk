@@ -54,7 +54,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/gds.py
 	@echo "GDS of $*"
 	@cd $(CURDIR) && $(GDS_MERGE) -b -r flow/common/gds.py -rd def_file=$< -rd out=$@ \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(LEF_FILES) $(MACRO_LEF_FILES_$*)" \
-	  -rd cells="$(GDS_FILES) $(MACRO_GDS_FILES_$*)" -rd empty="$(GDS_EMPTY_$*)" \
+	  -rd cells="$(GDS_FILES)" -rd blocks="$(MACRO_GDS_FILES_$*)" -rd empty="$(GDS_EMPTY_$*)" \
 	  > $(BUILD)/$*/final.gds.log 2>&1 || { tail -20 $(BUILD)/$*/final.gds.log; exit 1; }
 
 # Views of a hardened level, each in a session of its own: the abstract
