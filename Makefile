@@ -66,6 +66,8 @@ MACRO_LEF_FILES_qau_top := $(SLICE_VIEWS)/qau_slice.lef
 MACRO_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_ss.lib
 MACRO_TYPICAL_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_tt.lib
 MACRO_FAST_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_ff.lib
+MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
+GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl
 
 include tools/tools.mk
@@ -86,14 +88,17 @@ route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/final.png
 slice: final-slice views-slice
 
-.PHONY: views-slice synth-top floorplan-top pdn-top place-top top
+.PHONY: views-slice synth-top floorplan-top pdn-top place-top cts-top route-top final-top top
 
 views-slice: $(SLICE_VIEWS)/qau_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/qau_slice_$(corner).lib)
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb $(TOP)/place.png
-top: place-top
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds $(TOP)/final.png
+top: final-top
 
 model:
 	python3 model/vectors.py --out tests/cases
@@ -158,6 +163,24 @@ $(TOP)/pdn.inputs: $(TOP)/floorplan.odb $(FLOW_COMMON) flow/top/settings.tcl flo
 $(TOP)/place.inputs: $(TOP)/pdn.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
   flow/top/settings.tcl flow/top/place.tcl flow/scan.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
+
+$(TOP)/cts.inputs: $(TOP)/place.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
+  $(MACRO_FAST_LIB_FILES_qau_top) flow/top/settings.tcl flow/top/cts.tcl flow/top/clock.tcl \
+  flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+$(TOP)/route.inputs: $(TOP)/cts.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
+  $(MACRO_FAST_LIB_FILES_qau_top) flow/top/settings.tcl flow/top/route.tcl flow/top/clock.tcl \
+  flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+$(TOP)/final.inputs: $(TOP)/route.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
+  $(MACRO_FAST_LIB_FILES_qau_top) flow/top/settings.tcl flow/top/final.tcl flow/top/clock.tcl \
+  flow/common/report.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
+
+# The top's GDS also takes the slice's.
+$(TOP)/final.gds: $(MACRO_GDS_FILES_qau_top)
 
 FORCE:
 

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every input gets a buffer of its own ahead of its logic, as sign-off asks
 # of each port that switches. Placement left some ports on gates directly.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -inputs -buffer_cell $port_buffer
 
 # clock tree
 # Clock wires are estimated on M5, where the tree is routed, in place of the

@@ -15,6 +15,11 @@ report_design_area
 stitch_scan_chains scan_in scan_out $scan_chains $scan_column
 global_placement -timing_driven -incremental -density $place_density
 
+# Every output gets a buffer of its own. al_valid and al_data[77] are one net
+# in the RTL, which also feeds the egress clock gate, and without the buffers
+# the timing view charges the shared net's load to al_data[77]'s arc.
+buffer_ports -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

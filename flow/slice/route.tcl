@@ -17,12 +17,21 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # repair on global routes
-# Hold is padded to 5 ps here, which the extracted fast corner keeps.
+# Hold is padded to 5 ps here. The inputs are padded 25 ps more, against an
+# earlier input delay that holds for hold repair alone. The top times its fb
+# and scan_in ports from the mean arrival at its strip, with 5% derates on
+# both clock paths and no common path to credit, which takes up to 18 ps of
+# hold from these inputs. With both corners loaded, as here, the fast corner
+# also reads inputs about 3 ps better than sign-off does.
 set hold_margin 5
+set input_hold_margin 25
 global_route -start_incremental
 repair_design
 repair_timing -setup
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_arrival -min -$input_hold_margin $inputs
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC)
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -66,8 +75,18 @@ foreach inst [$block getInsts] {
 # M1 is left to the cells' own pins: a router wire on it widens a pin's M1
 # beyond its V0, which the deck's V0.M1.AUX.3 flags.
 set top_layer M6
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt
+set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt]
+detailed_route {*}$route_options
+
+# hold on extracted wires
+# The routes move input hold by up to 15 ps from its figure on global routes,
+# so the inputs get their pad again here, without the margin on the rest,
+# and with the pin column blockages still in place for the wires that change.
+set_input_delay {*}$core_arrival -min -$input_hold_margin $inputs
+repair_routed_timing -hold_margin 0 -route_args $route_options \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+read_sdc $::env(SDC)
 foreach blockage $pin_columns {
   odb::dbObstruction_destroy $blockage
 }

@@ -29,6 +29,8 @@ set west_pins {fb_valid fb_data[*] scan_in[*]}
 set east_pins {al_valid al_data[*] scan_out[*]}
 set south_pins {core_rst scan_en bc_valid bc_index[*] bc_data[*] bc_slot st_valid st_class[*] st_bytes[*] st_late}
 set clock_pin core_clk
+# buffer on each port that switches
+set port_buffer BUFx2_ASAP7_75t_L
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L

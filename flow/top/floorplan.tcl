@@ -21,8 +21,11 @@ set die [$block getDieArea]
 set die_west [expr {[$die xMin] / double($dbu)}]
 set die_east [expr {[$die xMax] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set slice_west [expr {$core_west + $port_column_sites * $site_width}]
 
-# slices, 0 in the south to 7 in the north, stacked over the strip
+# slices, 0 in the south to 7 in the north, stacked over the strip between
+# the port columns
 set slice_names {}
 foreach cell [get_cells -filter "ref_name == $slice_macro"] {
   set name [get_full_name $cell]
@@ -42,10 +45,10 @@ foreach name $slice_names {
   set index [llength $slice_south]
   set rows [expr {$strip_rows + $index * ($slice_rows + $channel_rows)}]
   set y [expr {$core_south + $rows * $row_height}]
-  place_macro -macro_name $name -location [list $core_west $y] -orientation R0
+  place_macro -macro_name $name -location [list $slice_west $y] -orientation R0
   set inst [$block findInst $name]
   lassign [$inst getLocation] placed_x placed_y
-  if {$placed_x != round($core_west * $dbu) || $placed_y != round($y * $dbu)} {
+  if {$placed_x != round($slice_west * $dbu) || $placed_y != round($y * $dbu)} {
     error "floorplan: $name moved to [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] off its rows"
   }
   $inst setPlacementStatus FIRM

@@ -16,6 +16,17 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 2}]
+
+# The rails of the port columns beside the slices meet no other strap, so
+# each column gets an M5 pair of its own, from the strip to the north edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set column_width [expr {$port_column_sites * [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set column_rows [expr {$column_width - $macro_halo}]
+set column_offset [expr {($column_rows - 2 * $m5_width - $m5_spacing) / 2}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch [expr {$core_width - $column_rows}] -offset $column_offset -number_of_straps 2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,7 +41,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Every M6 strap of every slice must take vias from the M7 straps above it.
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set cuts {}

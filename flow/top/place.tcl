@@ -1,5 +1,5 @@
-# Top placement: bus repeaters, timing-driven global placement of the strip,
-# scan chains, repair and legal places
+# Top placement: bus repeaters, port buffers, timing-driven global placement
+# of the strip, scan chains, repair and legal places
 set previous_stage pdn
 source flow/common/open.tcl
 source flow/top/settings.tcl
@@ -12,20 +12,6 @@ set block [ord::get_db_block]
 # Estimates follow the extraction rules, so that the long bus wires on M7 are
 # not priced at the average of all layers.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# record feed-throughs
-# Each fb, al and slice scan port meets its slice pin across the margin, on
-# one track. Timed placement and repair would put buffers on these wires,
-# and they could only stand in the channels, tens of microns away.
-set feed_throughs 0
-foreach net [$block getNets] {
-  if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1
-      && [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq $slice_macro} {
-    set_dont_touch [sta::db_net_to_sta $net]
-    incr feed_throughs
-  }
-}
-puts "place: $feed_throughs feed-throughs between ports and slices"
 
 # bc and st buses
 # Every net into or out of a slice's south edge runs north to south on M7
@@ -58,11 +44,13 @@ proc channel_y {boxes channel} {
   expr {([lindex [dict get $boxes $channel] 1] + [lindex [dict get $boxes [expr {$channel + 1}]] 0]) / 2}
 }
 
-# A buffer at x y takes over the given loads of a net.
+# A buffer at x y takes over the given loads of a net. Its output net is
+# named after it, though not the same, since a netlist cannot give a net and
+# an instance one name.
 proc add_buffer {block master net loads x y} {
   set name "bus_repeater_[incr ::repeater_count]"
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_output]
   foreach load $loads {
     $load disconnect
     $load connect $output
@@ -138,6 +126,42 @@ dict for {net_name pins} $south_pins {
   }
 }
 puts "place: [dict size $south_pins] nets at the slices' south edges, [expr {[llength $bus_nets] - [dict size $south_pins]}] repeaters in the channels"
+
+# port buffers
+# Every port that switches gets a buffer of its own, as sign-off asks. Each
+# stands on its port's track in the port column, between the die edge and
+# the slice, or at the edge of the strip, and holds that place through global
+# placement. A bus that starts at a port (scan_en) then starts at its buffer.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set column_middle [expr {round(($port_column_sites * $site_width - $macro_halo * $dbu) / 2)}]
+set port_buffers {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$x <= [$core xMin]} {
+    set x [expr {[$core xMin] + $column_middle}]
+  } else {
+    set x [expr {[$core xMax] - $column_middle}]
+  }
+  set cell [insert_buffer -buffer_cell $port_buffer -net [sta::db_net_to_sta $net] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net]
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setPlacementStatus FIRM
+  lappend port_buffers $inst
+  set bus [lsearch -exact $bus_nets $net]
+  if {$bus >= 0} {
+    lset bus_nets $bus [[$inst findITerm Y] getNet]
+  }
+}
+puts "place: [llength $port_buffers] port buffers"
+
 set bus_nets [lmap net $bus_nets {sta::db_net_to_sta $net}]
 set_net_routing -layers $bus_layers $bus_nets
 
@@ -163,10 +187,10 @@ if {[llength $loose] > 0} {
 }
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair may buffer the bus nets from here on, but keeps the repeaters'
-# size, which it would trade down for area.
+# Repair may buffer the bus nets from here on, but keeps the repeaters' and
+# port buffers' size, which it would trade down for area.
 unset_dont_touch $bus_nets
-foreach inst $repeaters {
+foreach inst [concat $repeaters $port_buffers] {
   $inst setPlacementStatus PLACED
   set_dont_touch [sta::db_inst_to_sta $inst]
 }

@@ -1,12 +1,14 @@
 # Top sizes and margins by stage, in microns
 
 # floorplan
-# The core is exactly as wide as a slice (3,800 sites) and holds the south
-# strip, eight slices and seven channels between them: 128 + 8 x 384 + 7 x 32
-# = 3,424 rows. The margin keeps every slice on the M4 and M5 tracks and on
-# the rows, because both grids repeat every 2.16 um.
+# The core is as wide as a slice (3,800 sites) with a column of 40 sites
+# (2.16 um) on each side for the port buffers, and holds the south strip,
+# eight slices and seven channels between them: 128 + 8 x 384 + 7 x 32 =
+# 3,424 rows. The margin and the columns keep every slice on the M4 and M5
+# tracks and on the rows, because both grids repeat every 2.16 um.
 set core_rows 3424
-set core_sites 3800
+set port_column_sites 40
+set core_sites [expr {3800 + 2 * $port_column_sites}]
 set core_margin 2.16
 set slice_macro qau_slice
 set slices 8
@@ -31,9 +33,11 @@ set strip_west_pins {tmg_clk core_rst_n tmg_rst_n tmg_slot gcfg_valid gcfg_write
 set strip_east_pins {gcfg_rvalid gcfg_rdata[*]}
 
 # taps
+# The rows of a port column are 1.16 um wide beside the slices' halo, room
+# for an endcap at each end and three port buffers between.
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set tap_row_min_width 14
+set tap_row_min_width 1.0
 
 # power grid
 # M1 and M2 rails and M5 and M6 straps as in the slice, in the strip and the
@@ -51,6 +55,11 @@ set m7_spacing 0.096
 set m7_pitch 10.8
 # pdngen puts V6 cuts 34 nm apart, and the rule deck wants 45.
 set m7_cut_pitch 0.078
+
+# port buffers
+# Every port that switches gets a buffer of its own. Those of the record and
+# slice scan ports stand in the port columns on the port's track.
+set port_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set signal_layers M2-M7
@@ -73,3 +82,23 @@ set scan_tmg_first 36
 set scan_chains [expr {$scan_core_chains + $scan_tmg_chains}]
 set scan_column 10.0
 set scan_exclude {*.u_*sync*.*}
+
+# clock tree
+# The core_clk trunk is a binary tree along the die, from a root in the
+# clock channel through a north and a south branch to four pair buffers and
+# then one leaf buffer under each slice's clock pin, with a ninth leaf for
+# the strip's own tree. Its cells stand in the channels only, so the leaves
+# are set half a slice pitch west and east of the clock pins, and the trunk
+# runs in a column just west of the even leaves. Every root to pin path then
+# has 4.5 pitches of wire, plus a cell width and the drop from the channel's
+# middle to the pin.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 20
+set clock_layers M4-M7
+
+# routing
+set layer_adjustment 0.25
+set hold_margin 5

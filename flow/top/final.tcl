@@ -1,0 +1,50 @@
+# Top hand-off: database, DEF, netlist, parasitics and constraints
+set corners {slow fast}
+set ::clock_tree_built 1
+set previous_stage route
+source flow/common/open.tcl
+source flow/top/settings.tcl
+source flow/common/report.tcl
+source flow/top/clock.tcl
+set reports $::env(LEVEL_DIR)/reports
+
+check_placement
+set faults [check_wiring]
+if {$faults > 0} {
+  error "final: $faults wiring faults"
+}
+
+# Sign-off reads these, so they are written before extraction, which drops
+# the router's patches.
+write_db $::env(LEVEL_DIR)/final.odb
+write_def $::env(LEVEL_DIR)/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(LEVEL_DIR)/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/final.spef
+read_spef $::env(LEVEL_DIR)/final.spef
+write_sdc $::env(LEVEL_DIR)/final.sdc
+
+# slice clock pins, for the balance report
+set block [ord::get_db_block]
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_macro} {
+    regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+    dict set clock_pins $index [$inst findITerm $clock_pin]
+  }
+}
+set clock_pins [lsort -integer -stride 2 -index 0 $clock_pins]
+
+report_design_area
+report_corners final
+report_clock_skew
+report_clock_latency
+report_clock_balance final
+report_trunk_wire
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+  > $reports/final_paths.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
+  > $reports/final_hold_paths.txt
+report_cell_usage -verbose > $reports/final_cells.txt

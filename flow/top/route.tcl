@@ -1,0 +1,87 @@
+# Top routing up to M7, filler cells and supply connections
+set corners {slow fast}
+set ::clock_tree_built 1
+set previous_stage cts
+source flow/common/open.tcl
+source flow/top/settings.tcl
+source flow/common/report.tcl
+source flow/top/clock.tcl
+set reports $::env(LEVEL_DIR)/reports
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# slice clock pins, for the balance reports
+set block [ord::get_db_block]
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_macro} {
+    regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+    dict set clock_pins $index [$inst findITerm $clock_pin]
+  }
+}
+set clock_pins [lsort -integer -stride 2 -index 0 $clock_pins]
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners global_route
+report_clock_balance global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repaired
+report_clock_balance repaired
+
+# The kit's LEF states no antenna rules and has no diode cell, so the check
+# stays to catch a LEF that gains them.
+check_antennas -report_file $reports/route_antennas.rpt
+
+# detailed route
+# M1 is left to the cells' own pins, as in the slice.
+set top_layer M7
+set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt]
+detailed_route {*}$route_options
+
+# repair on extracted wires
+# Extraction reads some paths at the strip's ports up to 7 ps slower than the
+# global routes did, so the last misses are repaired on the routed database,
+# which is routed and extracted again.
+repair_routed_timing -hold_margin 0 -route_args $route_options \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+set report [open $reports/route_drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+set faults [check_wiring]
+if {$markers > 0 || $faults > 0} {
+  error "route: $markers router violations and $faults wiring faults left"
+}
+
+# Plain fillers only: decap cells put in after routing can break spacing to
+# the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_db $::env(LEVEL_DIR)/route.odb
+write_def $::env(LEVEL_DIR)/route.def
+
+# extracted timing
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners extracted
+report_clock_balance extracted
+report_trunk_wire
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+  > $reports/route_paths.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
+  > $reports/route_hold_paths.txt
+report_failing_paths -format tsv -slack_max 50 -file $reports/route_worst.tsv
