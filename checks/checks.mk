@@ -24,3 +24,18 @@ $(CELL_MODELS): $(CELL_LIBS)
 	@mkdir -p $(@D)
 	@TMPDIR=/tmp yosys -q -l $(@D)/cells.log \
 	  -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Static IR drop of both levels added up, rail by rail, with the slice's main
+# run and its run on one hot bank
+IR_TOP_RUN ?= $(BUILD)/signoff/top_full
+IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(BUILD)/signoff/slice_bank_hot
+
+.PHONY: ir-sum test-ir-sum
+
+ir-sum:
+	$(PYTHON) checks/ir_sum.py --top $(IR_TOP_RUN)/report.json \
+	  $(foreach run,$(IR_SLICE_RUNS),--slice $(run)/report.json) \
+	  --top-limits signoff/qau_top.limits.toml --slice-limits signoff/qau_slice.limits.toml
+
+test-ir-sum:
+	$(PYTHON) -m unittest checks/test_ir_sum.py
