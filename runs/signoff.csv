@@ -1,0 +1,15 @@
+name,figure,value
+qau_slice,bench_latency_cycles,10
+qau_slice,bench_round_cycles,1034
+qau_slice,cell_area_um2,1659.64
+qau_slice,core_area_um2,20612.6
+qau_slice,die_area_um2,21275.1
+qau_slice,excepted_endpoints,0
+qau_slice,exceptions,2
+qau_slice,hold_slack_ns,0.007677
+qau_slice,period_ns,0.909
+qau_slice,power_mw,25.8821
+qau_slice,setup_slack_ns,0.053735
+qau_slice,synth_cells,7804
+qau_slice,timed_endpoints,11776
+qau_slice,wire_length_um,180887
