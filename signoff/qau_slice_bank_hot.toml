@@ -1,5 +1,5 @@
 # The slice with every record in bank 0 and QoS macro 0, for a second static IR run
-include = "signoff/qau_slice.toml"
+include = "signoff/qau_slice_common.toml"
 name = "qau_slice-bank_hot"
 
 # The window starts once the reset sweep, which clocks every macro, and the
