@@ -14,6 +14,7 @@ SYNTH_LEAK_PRICE ?= 0.4
 SYNTH_OPTIONS = effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE) threads=$(THREADS)
 
 # layout
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_OPTIONS = -exit -no_init -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) --version 2>&1 | head -1)
@@ -38,7 +39,7 @@ $(BUILD)/%.odb $(BUILD)/%.def &: $(BUILD)/%.inputs
 	  LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES_$(*D))" \
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(MACRO_TYPICAL_LIB_FILES_$(*D))" \
 	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES_$(*D))" \
-	  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) $(LAYOUT_OPTIONS) -log $(BUILD)/$*.log flow/$(FLOW_$(*D))/$(*F).tcl > /dev/null \
 	  || { tail -30 $(BUILD)/$*.log; exit 1; }
 
