@@ -68,7 +68,7 @@ MACRO_TYPICAL_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_tt.lib
 MACRO_FAST_LIB_FILES_qau_top := $(SLICE_VIEWS)/qau_slice_ff.lib
 MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
 GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
-FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl
+FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl tools/layout_hooks.tcl
 
 include tools/tools.mk
 

@@ -45,4 +45,8 @@ tops = layout.top_cells()
 if len(tops) != 1:
     raise RuntimeError("gds: %d top cells" % len(tops))
 print("gds: top %s, %d cells, empty: %s" % (tops[0].name, layout.cells(), " ".join(hollow)))
-layout.write(out, technology.save_layout_options)
+# No time stamps, so that the same layout gives the same file and the stages
+# that read it are not run again.
+save_options = technology.save_layout_options
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)

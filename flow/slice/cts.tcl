@@ -48,7 +48,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance s
   > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
   > $reports/cts_hold_paths.txt
-report_failing_paths -format tsv -slack_max 100 -file $reports/cts_worst.tsv
+write_worst_paths $reports/cts_worst.tsv 100
 
 write_db $::env(LEVEL_DIR)/cts.odb
 write_def $::env(LEVEL_DIR)/cts.def

@@ -31,8 +31,8 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
   > $::env(LEVEL_DIR)/reports/place_paths.txt
-report_failing_paths -format tsv -slack_max 100 -file $::env(LEVEL_DIR)/reports/place_worst.tsv
-check_routability -report_file $::env(LEVEL_DIR)/reports/place_congestion.rpt
+write_worst_paths $::env(LEVEL_DIR)/reports/place_worst.tsv 100
+report_congestion $::env(LEVEL_DIR)/reports/place_congestion.rpt
 
 write_db $::env(LEVEL_DIR)/place.odb
 write_def $::env(LEVEL_DIR)/place.def

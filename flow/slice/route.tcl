@@ -84,8 +84,7 @@ detailed_route {*}$route_options
 # so the inputs get their pad again here, without the margin on the rest,
 # and with the pin column blockages still in place for the wires that change.
 set_input_delay {*}$core_arrival -min -$input_hold_margin $inputs
-repair_routed_timing -hold_margin 0 -route_args $route_options \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_on_extracted_routes $route_options $::env(PLATFORM_DIR)/rcx_patterns.rules 0
 read_sdc $::env(SDC)
 foreach blockage $pin_columns {
   odb::dbObstruction_destroy $blockage
@@ -93,7 +92,7 @@ foreach blockage $pin_columns {
 set report [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type:} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$markers > 0 || $faults > 0} {
   error "route: $markers router violations and $faults wiring faults left"
 }
@@ -114,4 +113,4 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance s
   > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
   > $reports/route_hold_paths.txt
-report_failing_paths -format tsv -slack_max 50 -file $reports/route_worst.tsv
+write_worst_paths $reports/route_worst.tsv 50

@@ -10,7 +10,7 @@ set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -72,7 +72,7 @@ foreach inst $trunk_cells {
 }
 foreach net [concat [list $port_net] [lrange $trunk_nets 0 end-1]] {
   set_dont_touch [sta::db_net_to_sta $net]
-  set_net_routing -layers $trunk_layers [sta::db_net_to_sta $net]
+  route_nets_on_layers $trunk_layers [sta::db_net_to_sta $net]
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -108,7 +108,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance s
   > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
   > $reports/cts_hold_paths.txt
-report_failing_paths -format tsv -slack_max 100 -file $reports/cts_worst.tsv
+write_worst_paths $reports/cts_worst.tsv 100
 
 write_db $::env(LEVEL_DIR)/cts.odb
 write_def $::env(LEVEL_DIR)/cts.def

@@ -9,7 +9,7 @@ source flow/top/clock.tcl
 set reports $::env(LEVEL_DIR)/reports
 
 check_placement
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults > 0} {
   error "final: $faults wiring faults"
 }

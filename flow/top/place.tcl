@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # Estimates follow the extraction rules, so that the long bus wires on M7 are
 # not priced at the average of all layers.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # bc and st buses
 # Every net into or out of a slice's south edge runs north to south on M7
@@ -163,7 +163,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 puts "place: [llength $port_buffers] port buffers"
 
 set bus_nets [lmap net $bus_nets {sta::db_net_to_sta $net}]
-set_net_routing -layers $bus_layers $bus_nets
+route_nets_on_layers $bus_layers $bus_nets
 
 # The repeaters stay in their columns through global placement, and timed
 # placement would buffer the bus nets anew, so both are held until it ends.
@@ -209,8 +209,8 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
   > $::env(LEVEL_DIR)/reports/place_paths.txt
-report_failing_paths -format tsv -slack_max 100 -file $::env(LEVEL_DIR)/reports/place_worst.tsv
-check_routability -report_file $::env(LEVEL_DIR)/reports/place_congestion.rpt
+write_worst_paths $::env(LEVEL_DIR)/reports/place_worst.tsv 100
+report_congestion $::env(LEVEL_DIR)/reports/place_congestion.rpt
 
 write_db $::env(LEVEL_DIR)/place.odb
 write_def $::env(LEVEL_DIR)/place.def

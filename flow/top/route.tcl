@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 source flow/common/report.tcl
 source flow/top/clock.tcl
 set reports $::env(LEVEL_DIR)/reports
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # slice clock pins, for the balance reports
 set block [ord::get_db_block]
@@ -31,7 +31,7 @@ report_clock_balance global_route
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -55,13 +55,12 @@ detailed_route {*}$route_options
 # Extraction reads some paths at the strip's ports up to 7 ps slower than the
 # global routes did, so the last misses are repaired on the routed database,
 # which is routed and extracted again.
-repair_routed_timing -hold_margin 0 -route_args $route_options \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_on_extracted_routes $route_options $::env(PLATFORM_DIR)/rcx_patterns.rules 0 $setup_margin
 
 set report [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type:} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$markers > 0 || $faults > 0} {
   error "route: $markers router violations and $faults wiring faults left"
 }
@@ -84,4 +83,4 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance s
   > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
   > $reports/route_hold_paths.txt
-report_failing_paths -format tsv -slack_max 50 -file $reports/route_worst.tsv
+write_worst_paths $reports/route_worst.tsv 50

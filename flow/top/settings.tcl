@@ -100,5 +100,9 @@ set clock_skew 20
 set clock_layers M4-M7
 
 # routing
+# Sign-off's extraction reads the st bus from slice 3 to the strip, which
+# crosses three channels and half the strip, 21 ps slower than the flow's
+# does, so setup is repaired to 25 ps on routes.
 set layer_adjustment 0.25
 set hold_margin 5
+set setup_margin 25
