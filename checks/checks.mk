@@ -26,9 +26,10 @@ $(CELL_MODELS): $(CELL_LIBS)
 	  -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # Static IR drop of both levels added up, rail by rail, with the slice's main
-# run and its run on one hot bank
+# run and its runs with one bank at a time
+IR_BANKS := 0 1 2 3 4 5 6 7
 IR_TOP_RUN ?= $(BUILD)/signoff/top_full
-IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(BUILD)/signoff/slice_bank_hot
+IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(foreach bank,$(IR_BANKS),$(BUILD)/signoff/slice_bank$(bank))
 
 .PHONY: ir-sum test-ir-sum
 

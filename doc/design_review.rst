@@ -160,11 +160,11 @@ estimates.
        macros in every cycle, eight times the current that the run saw
        there.
      - medium
-     - A second static IR run with the two macros of one bank and one QoS
-       macro clocked in every cycle, alike in all slices, from the activity
-       of the bank_hot run, held to the same limits.
-     - ir on the activity of slice: bank_hot. This run is planned and has
-       not been made yet.
+     - Static IR runs of the slice on each bank's window of the bank_hot
+       run, in which the two macros of one bank and one QoS macro are
+       clocked in every cycle, alike in all slices, held to the same limits.
+     - ir of ``signoff/qau_slice_bank0.toml`` to ``bank7``, and ``make
+       ir-sum``. The worst is 1.10% on VDD with bank 7 (run B1).
    * - 15
      - The averaged rate had no time base.
      - Nothing said when the average decays. Decayed at each ACK, it would

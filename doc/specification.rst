@@ -612,10 +612,14 @@ the power figure of sign-off, which uses this model.
 
 The workload run spreads the records over all banks and charges each bank
 macro only one cycle in eight. A stream that stays in one bank clocks the two
-macros of that bank in each cycle. A second static IR run therefore takes the
-activity of the bank_hot run, with the two macros of one bank and one QoS
-macro clocked in each cycle, alike in all slices, and is held to the same
-limits. It has not been run yet.
+macros of that bank in each cycle. The bank_hot run therefore visits the
+eight banks in turn, each for four sweeps of its 128 channels, so that the
+two macros of one bank and one QoS macro are clocked in each cycle. Each
+bank's window of that run gives one more static IR run of the slice
+(``signoff/qau_slice_bankN.toml``), held to the same limits. The slices are
+alike, so the top's run, which reads each slice's power from its abstract,
+does not change with the bank, and ``make ir-sum`` adds the top's drop to
+that of every slice run.
 
 Port budgets
 ------------
@@ -785,8 +789,8 @@ back-to-back ACK and TENT records, one a channel.
        first visit after reset.
    * - slice
      - bank_hot
-     - A record stream that stays in one bank and one QoS macro, for the
-       second static IR run.
+     - Record streams that stay in one bank and one QoS macro, each bank
+       in turn, for the static IR runs of one bank at a time.
    * - top
      - workload
      - All eight slices at full rate. It measures the latency and the round

@@ -814,7 +814,17 @@ def slots():
     return case.edges
 
 
-# One bank at full rate
+# Each bank in turn at full rate, with one QoS macro, for the static IR runs
+
+BANK_SWEEPS = 4
+PERIOD_NS = 0.909
+bank_windows = {}
+
+
+def edge_ns(edge):
+    # the testbench samples word n at the rising edge half a period into cycle n
+    return (edge + 0.5) * PERIOD_NS
+
 
 def bank_hot():
     rng = random.Random(6)
@@ -822,14 +832,17 @@ def bank_hot():
     case.reset(RESET_CYCLES)
     case.curve(RISING_CURVE)
 
-    channels = list(range(BANK_CHANNELS))
-    set_up(case, rng, channels)
-    for sweep in range(16):
-        order = channels[:]
-        rng.shuffle(order)
-        for index, channel in enumerate(order):
-            kind = rng.choice(("ACK", "TENT", "ACK", "TENT", "ACK", "TENT", "QOS_RD"))
-            case.record(random_record(rng, kind, channel), slot=int(sweep % 4 == 3 and index == 0))
+    for bank in range(8):
+        channels = list(range(bank * BANK_CHANNELS, (bank + 1) * BANK_CHANNELS))
+        set_up(case, rng, channels)
+        first = len(case.edges)
+        for sweep in range(BANK_SWEEPS):
+            order = channels[:]
+            rng.shuffle(order)
+            for index, channel in enumerate(order):
+                kind = rng.choice(("ACK", "TENT", "ACK", "TENT", "ACK", "TENT", "QOS_RD"))
+                case.record(random_record(rng, kind, channel), slot=int(sweep % 4 == 3 and index == 0))
+        bank_windows[bank] = (edge_ns(first), edge_ns(len(case.edges) - 1))
 
     case.drain()
     return case.edges
@@ -861,6 +874,8 @@ def main():
     for name, edges in cases().items():
         checked = vectors.write_case(name, edges, args.out, subbands)
         print(f"slice_{name}: {len(edges)} cycles, {checked} checked")
+    for bank, (first, last) in bank_windows.items():
+        print(f"slice_bank_hot: bank {bank} from {first:.0f} to {last:.0f} ns")
 
 
 if __name__ == "__main__":
