@@ -11,10 +11,9 @@ EQUIV_WALL_S ?= 900
 EQUIV_MEMORY_GB ?= 8
 PYTHON ?= python3
 
-# The layout stage whose database is checked, the last one that the flow
-# has reached at that level
-EQUIV_STAGE_qau_slice ?= place
-EQUIV_STAGE_qau_top ?= place
+# The layout stage whose database is checked, the last one of the flow
+EQUIV_STAGE_qau_slice ?= final
+EQUIV_STAGE_qau_top ?= final
 EQUIV_DB_qau_slice ?= $(SLICE)/$(EQUIV_STAGE_qau_slice).odb
 EQUIV_DB_qau_top ?= $(TOP)/$(EQUIV_STAGE_qau_top).odb
 
