@@ -4,33 +4,27 @@ CI_LOGS = $(BUILD)/ci
 CI_CORES ?= 4
 SIGNOFF ?= signoff
 
-# Mutants join the slice's run since its testbench passes, coverage joins at RTL freeze.
-CI_SLICE_CHECKS ?= lock,design,bench,mutants
-CI_TOP_CHECKS ?= lock,design,bench
+# mutants and coverage at both levels from RTL freeze on
+CI_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
+CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS := model checks signoff-slice signoff-top \
-  flow-slice equiv-slice early-slice floorplan-slice \
-  flow-top equiv-top early-top floorplan-top
-
-# Layout goes as far as these targets reach, and the early runs and the
-# floorplan check read the DEF of the last one.
-CI_SLICE_SYNTH ?= synth-slice
-CI_SLICE_LAYOUT ?= place-slice
-CI_SLICE_DEF ?= $(BUILD)/qau_slice/place.def
-CI_TOP_SYNTH ?= synth-top
-CI_TOP_LAYOUT ?= place-top
-CI_TOP_DEF ?= $(BUILD)/qau_top/place.def
+  flow-slice gate-slice equiv-slice early-slice floorplan-slice \
+  flow-top gate-top equiv-top early-top floorplan-top
 
 CI_LEF_FILES = $(LEF_FILES)
-CI_TOP_LEF_FILES = $(LEF_FILES) $(BUILD)/qau_slice/views/qau_slice.lef
+CI_TOP_LEF_FILES = $(LEF_FILES) $(SLICE_VIEWS)/qau_slice.lef
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Each step leaves a log, and a mark when it passes that later steps ask for.
+# The flow steps also mark each level as synthesized, placed and routed in
+# this run, so that the checks on a placed level still run when a later
+# stage fails.
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
@@ -41,6 +35,7 @@ ci:
 	  fi; \
 	  echo "$$result  $$step, $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "$$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -58,39 +53,65 @@ ci-signoff-slice:
 ci-signoff-top:
 	$(SIGNOFF) run signoff/qau_top.toml --only $(CI_TOP_CHECKS) --out $(BUILD)/signoff/ci_top -j $(CI_CORES)
 
-# slice layout
+# slice layout, through GDS and the views that the top reads
 ci-flow-slice:
-	$(MAKE) --no-print-directory $(CI_SLICE_SYNTH)
-	$(MAKE) --no-print-directory $(CI_SLICE_LAYOUT)
+	$(MAKE) --no-print-directory synth-slice
+	@touch $(CI_LOGS)/slice.synthesized
+	$(MAKE) --no-print-directory place-slice
+	@touch $(CI_LOGS)/slice.placed
+	$(MAKE) --no-print-directory route-slice
+	@touch $(CI_LOGS)/slice.routed
+	$(MAKE) --no-print-directory slice
+
+ci-gate-slice:
+	@test -e $(CI_LOGS)/slice.routed || { echo "the slice was not routed in this run"; exit 1; }
+	python3 checks/flow_gate.py qau_slice $(SLICE)/route.log
 
 ci-equiv-slice:
 	@test -e $(CI_LOGS)/flow-slice.pass || { echo "the slice was not laid out in this run"; exit 1; }
 	$(MAKE) --no-print-directory equiv-slice
 
+# The early run takes the placed DEF, or else the synthesized netlist.
 ci-early-slice:
-	@test -e $(CI_LOGS)/flow-slice.pass || { echo "the slice was not laid out in this run"; exit 1; }
-	$(SIGNOFF) run signoff/qau_slice.toml --early $(CI_SLICE_DEF) --out $(BUILD)/signoff/ci_slice.early -j $(CI_CORES)
+	@if test -e $(CI_LOGS)/slice.placed; then \
+	  design=$(SLICE)/place.def; \
+	elif test -e $(CI_LOGS)/slice.synthesized; then \
+	  design=$(SLICE)/synth.v; \
+	else \
+	  echo "the slice was not synthesized in this run"; exit 1; \
+	fi; \
+	echo "early run on $$design"; \
+	$(SIGNOFF) run signoff/qau_slice.toml --early $$design --out $(BUILD)/signoff/ci_slice.early -j $(CI_CORES)
 
 ci-floorplan-slice:
-	@test -e $(CI_LOGS)/flow-slice.pass || { echo "the slice was not laid out in this run"; exit 1; }
-	python3 checks/floorplan_check.py slice $(CI_SLICE_DEF) \
-	  --lef $(CI_LEF_FILES) --settings flow/slice/settings.tcl --log $(BUILD)/qau_slice/place.log
+	@test -e $(CI_LOGS)/slice.placed || { echo "the slice was not placed in this run"; exit 1; }
+	python3 checks/floorplan_check.py slice $(SLICE)/place.def \
+	  --lef $(CI_LEF_FILES) --settings flow/slice/settings.tcl --log $(SLICE)/place.log
 
-# top layout: the early run takes the top's DEF, or else its synthesized netlist
+# top layout through GDS, on the slice's views from this run
 ci-flow-top:
-	$(MAKE) --no-print-directory $(CI_TOP_SYNTH)
-	touch $(CI_LOGS)/synth-top.pass
-	$(MAKE) --no-print-directory $(CI_TOP_LAYOUT)
+	@test -e $(CI_LOGS)/flow-slice.pass || { echo "the slice's views were not built in this run"; exit 1; }
+	$(MAKE) --no-print-directory synth-top
+	@touch $(CI_LOGS)/top.synthesized
+	$(MAKE) --no-print-directory place-top
+	@touch $(CI_LOGS)/top.placed
+	$(MAKE) --no-print-directory route-top
+	@touch $(CI_LOGS)/top.routed
+	$(MAKE) --no-print-directory final-top
+
+ci-gate-top:
+	@test -e $(CI_LOGS)/top.routed || { echo "the top was not routed in this run"; exit 1; }
+	python3 checks/flow_gate.py qau_top $(TOP)/route.log
 
 ci-equiv-top:
 	@test -e $(CI_LOGS)/flow-top.pass || { echo "the top was not laid out in this run"; exit 1; }
 	$(MAKE) --no-print-directory equiv-top
 
 ci-early-top:
-	@if test -e $(CI_LOGS)/flow-top.pass; then \
-	  design=$(CI_TOP_DEF); \
-	elif test -e $(CI_LOGS)/synth-top.pass; then \
-	  design=$(BUILD)/qau_top/synth.v; \
+	@if test -e $(CI_LOGS)/top.placed; then \
+	  design=$(TOP)/place.def; \
+	elif test -e $(CI_LOGS)/top.synthesized; then \
+	  design=$(TOP)/synth.v; \
 	else \
 	  echo "the top was not synthesized in this run"; exit 1; \
 	fi; \
@@ -98,6 +119,6 @@ ci-early-top:
 	$(SIGNOFF) run signoff/qau_top.toml --early $$design --out $(BUILD)/signoff/ci_top.early -j $(CI_CORES)
 
 ci-floorplan-top:
-	@test -e $(CI_LOGS)/flow-top.pass || { echo "the top was not laid out in this run"; exit 1; }
-	python3 checks/floorplan_check.py top $(CI_TOP_DEF) \
+	@test -e $(CI_LOGS)/top.placed || { echo "the top was not placed in this run"; exit 1; }
+	python3 checks/floorplan_check.py top $(TOP)/place.def \
 	  --lef $(CI_TOP_LEF_FILES) --settings flow/top/settings.tcl

@@ -46,7 +46,12 @@ def main():
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
-    slacks, markers = read_log(args.log)
+    try:
+        slacks, markers = read_log(args.log)
+    except OSError as error:
+        print(f"flow gate: cannot read {args.log}: {error.strerror}")
+        print("FLOW GATE FAIL")
+        return 1
     failures = []
 
     # every corner and check must be there, or the stage did not finish
@@ -69,6 +74,10 @@ def main():
             state = "pending" if key in pending else "FAIL"
             if state == "FAIL":
                 failures.append(f"{key} {value} {unit} is not listed in {args.pending}")
+        elif key in pending:
+            # A row that covers nothing must go, as the sign-off command asks of its own rows.
+            state = "FAIL"
+            failures.append(f"{key} {value} {unit} is met, so its row in {args.pending} must be removed")
         print(f"FIGURE {key} {value} {unit} {state}")
 
     for failure in failures:

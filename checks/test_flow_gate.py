@@ -44,6 +44,38 @@ class FlowGate(unittest.TestCase):
         self.assertEqual(code, 1)
         self.assertIn("no extracted fast hold", out)
 
+    def test_negative_hold_fails(self):
+        code, out = run("flow_gate_hold.log")
+        self.assertEqual(code, 1)
+        self.assertIn("qau_top.flow.hold -3.05 ps FAIL", out)
+
+    def test_listed_markers_pass(self):
+        code, out = run("flow_gate_markers.log", "qau_top.flow.drc  3 markers, short at a slice pin\n")
+        self.assertEqual(code, 0, out)
+
+    def test_missing_marker_count_fails(self):
+        code, out = run("flow_gate_no_markers.log")
+        self.assertEqual(code, 1)
+        self.assertIn("no router marker count", out)
+
+    def test_missing_log_fails(self):
+        code, out = run("flow_gate_absent.log")
+        self.assertEqual(code, 1)
+        self.assertIn("FLOW GATE FAIL", out)
+
+    def test_row_of_other_level_does_not_cover(self):
+        code, out = run("flow_gate_setup.log", "qau_slice.flow.setup  -12 ps\n")
+        self.assertEqual(code, 1)
+
+    def test_commented_row_does_not_cover(self):
+        code, out = run("flow_gate_setup.log", "# qau_top.flow.setup  -12 ps\n")
+        self.assertEqual(code, 1)
+
+    def test_row_over_met_figure_fails(self):
+        code, out = run("flow_gate_clean.log", "qau_top.flow.setup  -12 ps, strip read path\n")
+        self.assertEqual(code, 1)
+        self.assertIn("must be removed", out)
+
 
 if __name__ == "__main__":
     unittest.main()
