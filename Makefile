@@ -100,8 +100,11 @@ route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds $(TOP)/final.png
 top: final-top
 
+# Testbench vectors from the reference model. The slice's writer also takes
+# the cases of tests/gen_slice_cases.py.
 model:
 	python3 model/vectors.py --out tests/cases
+	python3 tests/gen_top_cases.py --out tests/cases
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage keeps a hash of its input files and settings beside its outputs,
@@ -191,3 +194,4 @@ include checks/checks.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 include ci.mk
+include signoff.mk
