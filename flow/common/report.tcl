@@ -10,3 +10,17 @@ proc report_corners {label} {
   }
   report_tns
 }
+
+# Supply pins of placed cells and macros that are on no net
+proc count_unconnected_supplies {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}

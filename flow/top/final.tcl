@@ -13,6 +13,10 @@ set faults [count_wiring_faults]
 if {$faults > 0} {
   error "final: $faults wiring faults"
 }
+set floating [count_unconnected_supplies]
+if {$floating > 0} {
+  error "final: $floating supply pins of cells on no net"
+}
 
 # Sign-off reads these, so they are written before extraction, which drops
 # the router's patches.

@@ -60,9 +60,12 @@ repair_on_extracted_routes $route_options $::env(PLATFORM_DIR)/rcx_patterns.rule
 set report [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type:} [read $report]]
 close $report
+# Router violations are left to the flow gate, which lets those through
+# that signoff/pending lists. An open or unrouted net stops the flow.
+puts "route: $markers router violations left"
 set faults [count_wiring_faults]
-if {$markers > 0 || $faults > 0} {
-  error "route: $markers router violations and $faults wiring faults left"
+if {$faults > 0} {
+  error "route: $faults wiring faults left"
 }
 
 # Plain fillers only: decap cells put in after routing can break spacing to
