@@ -1,5 +1,5 @@
 # The slice's sign-off settings, shared by its main run and its one-bank IR run
-include = "signoff/qau_slice.limits.toml"
+include = ["signoff/qau_slice.limits.toml", "signoff/qau_slice_feed.toml"]
 design = "designs/qau_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/qau_top.limits.toml"
+include = ["signoff/qau_top.limits.toml", "signoff/qau_top_feed.toml"]
 design = "designs/qau_top.json"
 
 [files]
