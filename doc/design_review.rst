@@ -164,7 +164,7 @@ estimates.
        run, in which the two macros of one bank and one QoS macro are
        clocked in every cycle, alike in all slices, held to the same limits.
      - ir of ``signoff/qau_slice_bank0.toml`` to ``bank7``, and ``make
-       ir-sum``. The worst is 1.10% on VDD with bank 7 (run B1).
+       ir-sum``. The worst is 1.14% on VDD with bank 7 (run B2).
    * - 15
      - The averaged rate had no time base.
      - Nothing said when the average decays. Decayed at each ACK, it would

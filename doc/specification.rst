@@ -702,6 +702,34 @@ free. With its test enable held at 1 an ICG passes no edge in the timer, and
 the registers behind it would get no hold repair in shift. Only the modes of
 sign-off hold the two pins by case analysis, at 0 in func and at 1 in shift.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cd07d5c``: the files of ``rtl/`` and the SRAM
+models of ``sram/`` as they stand there, with SUBBANDS at 9. The outlines
+below are fixed with it. From here on an RTL change needs a reason from a
+report, a review or a failing test, which its commit names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - utilization at the first placement
+   * - ``qau_slice``
+     - 205.2 x 103.68 um, 21,275 um2
+     - 203.04 x 101.52 um
+     - 56.1% (report_design_area at global placement, run P1)
+   * - ``qau_top``
+     - 213.84 x 928.8 um, 198,615 um2
+     - 209.52 x 924.48 um
+     - 90% of the core with the slices, 43.2% of the area left to cells
+       (global placement, run T3)
+
+The top is 4.32 um wider than at its first placement (run T1), for the two
+columns of port buffers beside the slices.
+
 Readiness for the ECOs
 ----------------------
 

@@ -99,9 +99,100 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - strip 54%
      - `Top placement`_
+   * - F3
+     - slice
+     - sign-off, recorded
+     - +53.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,660
+     - `Slice sign-off`_
+   * - B1
+     - slice
+     - static IR, one bank at a time
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.10% (VDD, bank 7)
+     - `Static IR by bank`_
+   * - B2
+     - slice
+     - static IR, one bank at a time, feed points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.14% (VDD, bank 7)
+     - `Static IR by bank`_
+   * - T2
+     - top
+     - detailed route, GDS
+     - -8.3 (flow)
+     - -9.6
+     - +6.9
+     - 0
+     - 0
+     - 4,669
+     - `Top routing`_
+   * - T3
+     - top
+     - detailed route, GDS
+     - +20.7 (flow)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,669
+     - `Top routing`_
+   * - T4
+     - top
+     - sign-off, first
+     - -0.8
+     - -0.8
+     - -
+     - 0
+     - -
+     - 4,669
+     - `Top sign-off`_
+   * - T5
+     - top
+     - sign-off, second
+     - +7.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 4,669
+     - `Top sign-off`_
+   * - F4
+     - slice
+     - sign-off, recorded again
+     - +53.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,660
+     - `Slice sign-off`_
+   * - T6
+     - top
+     - sign-off, recorded
+     - +7.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 4,669
+     - `Top sign-off`_
 
-Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F2)
-and ``qau_top_place.png`` (run T1).
+Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F4),
+``qau_top_place.png`` (run T1) and ``qau_top_final.png`` (run T6). Short
+excerpts of the recorded sign-off runs are in ``excerpts/``.
 
 
 Synthesis
@@ -190,3 +281,160 @@ through it. The slice flow is to give every output port its own buffer. The
 scan_en paths matter only in shift mode at 10 ns, so the flow SDC is to bound
 them by the shift budget. With a hand-corrected view every functional path
 closed, and only scan_en failed, by up to 171 ps.
+
+The third run (F3) was made with
+``--record`` on the flow as it now stands, with a buffer on every output
+port and the input hold pads, and wrote ``signoff.csv``. It passed every
+check::
+
+    setup +53.7 ps at SS, hold +7.7 ps at FF, port skew 8.5 ps
+    clock slew 25.1 ps, IR drop 0.40%, power 25.9 mW, 11,890 placed cells
+    utilization 57.3%, mutants 100% (control 95%), lines and branches 100%
+
+The one surviving control mutant (``writes_u`` stuck at 1 in the update
+stage) is listed in the test plan of the specification.
+
+
+Static IR by bank
+-----------------
+
+The workload spreads its records over all eight banks, so each bank macro
+is clocked one cycle in eight. The bank_hot run now visits the banks in
+turn, 512 records each after their set-up, so that the two macros of one
+bank and one QoS macro are clocked in every cycle. Each bank's window gets a
+sign-off run of power and IR alone (``signoff/qau_slice_bank0.toml`` to
+``bank7``). Run B1 fed the slice over its whole M6 straps. Run B2, made by
+``make signoff``, feeds it where the top's M7 straps cross them, as the
+specification states. Drops in percent of the supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - B1 VDD
+     - B1 VSS
+     - B2 VDD
+     - B2 VSS
+     - worst place in B2
+   * - 0
+     - 0.70
+     - 0.72
+     - 0.70
+     - 0.84
+     - bank 0 low macro
+   * - 1
+     - 0.73
+     - 0.70
+     - 0.73
+     - 0.81
+     - bank 1 high macro
+   * - 2
+     - 0.65
+     - 0.68
+     - 1.11
+     - 1.10
+     - bank 2 low macro
+   * - 3
+     - 0.95
+     - 0.98
+     - 0.99
+     - 1.05
+     - clock buffer of bank 3's gates, north edge
+   * - 4
+     - 0.70
+     - 0.73
+     - 0.70
+     - 0.85
+     - bank 4 low macro
+   * - 5
+     - 0.73
+     - 0.69
+     - 0.73
+     - 0.81
+     - bank 5 high macro
+   * - 6
+     - 0.64
+     - 0.66
+     - 1.12
+     - 1.10
+     - bank 6 low macro
+   * - 7
+     - 1.10
+     - 0.88
+     - 1.14
+     - 0.94
+     - clock buffer of bank 7's gates, south edge
+
+Every bank stays under the slice's 1.5%. Banks 3 and 7 stand at the east
+end, where the clock buffers of their read and write gates sit in the edge
+rows and draw the bank's clock current every cycle. With the real feed
+points, the low macros of banks 2 and 6 (x 149.7 um) lose most, since their
+supply pins lie between two crossings of the top's straps. The sustained
+workload reads 0.42% in B2, so the averaged run understated the drop by
+almost three times, as the review expected.
+
+
+Top routing
+-----------
+
+The first route of the top (T2) met every functional path but missed the
+flow's own bound on the test pins::
+
+    test_mode -> u_slot_crossing.tmg_reset_d1/D   max_delay 909   -8.3 ps
+    scan_en   -> u_slot_crossing.tmg_reset_d2/SE  max_delay 909   -0.4 ps
+
+The flow SDC bounded scan_en and test_mode by the shift budget towards
+core_clk but by one core_clk period towards tmg_clk, and the 360 ps input
+delay took most of that period. Both pins switch only in shift and test,
+where sign-off times them in the shift mode, so the flow now bounds both
+clocks by the shift budget. The next route (T3) gave +20.7 ps of setup at
+SS and +6.9 ps of hold at FF, with no router violation. The core_clk trunk
+put the slices' registers within -5.7 to +10.6 ps of the strip's at SS.
+
+
+Top sign-off
+------------
+
+The first full run of the top (T4) failed one setup path, on the st bus from
+slice 3 to the strip::
+
+    g_slice[3].u_slice/st_class[1] -> g_counters[3].u_counters.event_class[1]
+    3 bus repeaters and 9 repair buffers, 611 ps of wire and buffers
+    slack -0.8 ps (sign-off), +20.7 ps (flow)
+
+Sign-off's extraction read the bus 13 ps slower than the flow's and the
+clock paths 8 ps worse. The top's routing stage now repairs setup to a
+margin of 25 ps on global and on extracted routes, and the flow read
++30.7 ps afterwards. The run was stopped at that point, since the layout
+was being rebuilt under it.
+
+The second run (T5) passed every check but two::
+
+    levels   qau_slice: no run of its own has judged this GDS
+    record   runs/signoff.csv has no row for qau_top
+
+The slice's GDS had been written again, without time stamps, after the
+slice's own run, so no slice run had judged that file. Its figures::
+
+    setup +7.9 ps at SS, hold +6.5 ps at FF, port skew 9.0 ps
+    clock slew 31.2 ps, IR drop 0.39%, power 6.05 mW, 30,002 placed cells
+    die 213.84 x 928.8 um, 0 router and deck violations
+
+The power and IR drop of that run count the strip alone. The note of the
+power check says that the slices' power is only what their Liberty view
+states, which is none.
+
+The slice was then run again (F4, ``excerpts/qau_slice_F4.txt``) on its GDS
+as now written, with the same figures, and the top's third run (T6,
+``excerpts/qau_top_T6.txt``) gave SIGNOFF PASS and wrote the top's rows of
+``signoff.csv``. With the slice's run on the same GDS, each slice now counts
+in the top's power and IR drop with its own 25.9 mW::
+
+    setup +7.9 ps at SS, hold +6.5 ps at FF, port skew 9.0 ps
+    clock slew 31.2 ps, power 213.1 mW, IR drop 0.54% VDD and 0.69% VSS
+    30,002 placed cells, 0 router and deck violations
+
+The top's slack comes from the slices' timing views. Three top mutants
+survive and are listed in the test plan of the specification. T6 still fed
+the grid over its whole M7 straps. The supply feed points of both levels now
+follow the specification, and the runs of ``make signoff`` use them.
