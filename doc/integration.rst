@@ -118,6 +118,7 @@ written again.
 Sign-off status
 ---------------
 
-Nothing is signed off yet. Sign-off results are in runs/ and in the table of
-the README. The second static IR run, with one bank and one QoS macro of each
-slice clocked in every cycle, has not been made yet.
+The full sign-off of each level passes (runs F4 and T6 in runs/), and the
+static IR runs with one bank and one QoS macro of each slice clocked in every
+cycle stay within the slice's share (run B2). The results and what is still
+open are in runs/ and in the table of the README.
