@@ -17,7 +17,7 @@ SIGNOFF_ARGS_top_full := signoff/qau_top.toml
 $(foreach run,$(SIGNOFF_BANK_RUNS),$(eval SIGNOFF_ARGS_$(run) := signoff/qau_$(run).toml --only power,ir))
 
 # The project's own scripts. Flat timing and the IR sum read the runs above.
-SIGNOFF_SCRIPTS := scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum
+SIGNOFF_SCRIPTS := scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
 
 define signoff_checks_passed
 import json, sys

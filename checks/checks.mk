@@ -40,3 +40,14 @@ ir-sum:
 
 test-ir-sum:
 	$(PYTHON) -m unittest checks/test_ir_sum.py
+
+# The same sum with the top's drop from its M7 straps, fed at the SoC's feed
+# points, under each slice run's current at its crossings. It stands in for
+# the top's IR run of sign-off, which charges each slice at one node.
+.PHONY: ir-straps
+ir-straps:
+	$(PYTHON) checks/ir_straps.py --top-def $(TOP)/final.def \
+	  --top-feed signoff/qau_top_feed.toml --slice-feed signoff/qau_slice_feed.toml \
+	  --top-run $(IR_TOP_RUN) --slice-power-run $(BUILD)/signoff/slice_full \
+	  $(foreach run,$(IR_SLICE_RUNS),--slice $(run)) \
+	  --top-limits signoff/qau_top.limits.toml --slice-limits signoff/qau_slice.limits.toml
