@@ -189,6 +189,26 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 4,669
      - `Top sign-off`_
+   * - T7
+     - top
+     - sign-off, feed points, stopped after ir
+     - +7.9
+     - 0
+     - +6.5
+     - 0
+     - -
+     - 4,669
+     - `Top power grid`_
+   * - T8
+     - top
+     - detailed route, GDS, M7 at 3.6 um
+     - +26.9 (flow)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - -
+     - `Top power grid`_
 
 Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F4),
 ``qau_top_place.png`` (run T1) and ``qau_top_final.png`` (run T6). Short
@@ -438,3 +458,36 @@ The top's slack comes from the slices' timing views. Three top mutants
 survive and are listed in the test plan of the specification. T6 still fed
 the grid over its whole M7 straps. The supply feed points of both levels now
 follow the specification, and the runs of ``make signoff`` use them.
+
+
+Top power grid
+--------------
+
+The top's run of ``make signoff`` (T7) fed the grid at the points of the
+specification, every 30 um along each M7 strap, and failed only ``ir``::
+
+    drop/VDD 1.4939 % (at most 1), 10.5 mV at g_slice[1].u_slice (106.92, 201.804)
+    drop/VSS 1.6187 % (at most 1), 11.3 mV at g_slice[1].u_slice (106.92, 201.42)
+
+Sign-off charges each slice's 25.9 mW at one node at the slice's centre, and
+the run's current file shows the 37 mA of a slice leaving the top's grid
+through the few M7 and M6 segments around that node. A slice draws its
+current over its M6 straps, at their crossings with the top's M7 straps, so
+this figure is that of the model. ``checks/ir_straps.py`` stands in for it.
+It takes the current that each slice run draws at each crossing, places it
+under all eight slices, and solves the mesh of the top's M7 straps, joined by
+the slices' M6 straps and fed at the same points. On the runs of T7 and B2::
+
+    slice run       M7 straps VDD / VSS    with the slice's own drop
+    workload        0.48% / 0.63%          0.90% / 0.99%
+    bank 0          1.70% / 1.67%          2.39% / 2.50%
+    bank 5          1.80% / 2.46%          2.53% / 3.27%
+
+With one bank accessed in every cycle in all slices, the bank's current
+crosses the top's grid on the two or three M7 straps above it, which were
+10.8 um apart and fed every 30 um. The top's share of 1.0% was missed on
+both rails. The M7 pitch went to 3.6 um, three straps for each one before,
+at the same width. The straps then take a third of M7 over the slices. The
+next route (T8) had no router violation and +26.9 ps of setup at SS in the
+flow, and every M6 strap of every slice still meets M7 vias. The slice's
+feed points follow the new crossings, 1,064 a rail in place of 361.

@@ -52,7 +52,10 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 10.8
+# Every slice draws its current from the M7 straps, fed every 30 um from the
+# SoC's M8. At a 10.8 um pitch the straps over a bank that is accessed in
+# every cycle in all slices dropped 1.7 to 2.5%, against the top's 1.0%.
+set m7_pitch 3.6
 # pdngen puts V6 cuts 34 nm apart, and the rule deck wants 45.
 set m7_cut_pitch 0.078
 
