@@ -208,7 +208,15 @@ def main(argv=None):
                 if net not in top_feed or net not in slice_feed:
                     raise InputError(f"no feed points of {net}")
                 crossings = crossing_currents(run, net, slice_feed[net])
-                slice_amps = sum(amps for _, _, amps in crossings)
+                # A feed point between two mesh nodes can count current that
+                # only passes a node, so the currents are scaled to the run's
+                # power, keeping their spread.
+                slice_power = report.get("figures", {}).get("power_mw")
+                if not isinstance(slice_power, (int, float)):
+                    raise InputError(f"{run}/report.json: no power_mw")
+                drawn = sum(amps for _, _, amps in crossings)
+                slice_amps = slice_power / 1e3 / SUPPLY_V
+                crossings = [(x, y, amps * slice_amps / drawn) for x, y, amps in crossings]
                 # the strip's current goes to the straps that cross the whole strip
                 strip_top = min(y for _, y in origins)
                 strip_bottom = min(y0 for _, y0, _, _ in straps[net])
@@ -233,7 +241,7 @@ def main(argv=None):
                 strap_pct = worst / SUPPLY_V * 100
                 total = strap_pct + slice_drops[net]
                 print(f"{net:5} {run:40} {strap_pct:9.3f} {slice_drops[net]:8.3f} {total:7.3f}"
-                      f"   ({slice_amps * 1e3:.1f} mA a slice)")
+                      f"   ({slice_amps * 1e3:.1f} mA a slice, {drawn * 1e3:.1f} mA read at its crossings)")
                 if strap_pct > top_share:
                     failures.append(f"{net}: {strap_pct:.3f}% along the straps, over the top's {top_share}%, with {run}")
                 if total > top_share + slice_share:

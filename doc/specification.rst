@@ -590,8 +590,10 @@ Power grid
 
 The grid of the slice has M1 and M2 rails, M5 straps across the M4 supply
 pins of the macros, and M6 straps, which are the supply pins of the slice.
-The top adds M7 straps over the whole die, which land on the M6 straps of
-each slice and on the grid of the strip.
+The top adds M7 straps over the whole die, 3.6 um apart, which land on the
+M6 straps of each slice and on the grid of the strip. At 10.8 um the straps
+over a bank accessed in every cycle, in all slices at once, dropped up to
+2.5%, so the pitch is a third of that.
 
 Static IR drop is limited to 2.5% per rail. The drops of the two levels add,
 and the limit is shared as 1.5% in the slice and 1.0% at the top. The run of
@@ -890,6 +892,10 @@ Our own checks cover what sign-off does not measure.
      - SLVT on at most 28% of cells
    * - IR sum
      - the sum of the drops of both levels within 2.5% per rail
+   * - IR of the top's straps
+     - the drop along the top's M7 straps within 1.0%, and with each slice
+       run's own drop within 2.5%, with each slice's current at its
+       crossings (sign-off charges a hardened slice at one node)
    * - floorplan and scan rules, in CI
      - utilization, aspect ratio, channel widths, keep-outs, pin sides,
        macro orientation, chains and routing layers

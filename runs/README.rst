@@ -476,7 +476,10 @@ current over its M6 straps, at their crossings with the top's M7 straps, so
 this figure is that of the model. ``checks/ir_straps.py`` stands in for it.
 It takes the current that each slice run draws at each crossing, places it
 under all eight slices, and solves the mesh of the top's M7 straps, joined by
-the slices' M6 straps and fed at the same points. On the runs of T7 and B2::
+the slices' M6 straps and fed at the same points. Its first version, on the
+runs of T7 and B2, read the following. It did not yet scale the currents
+read at the crossings to each run's power, which later lowered its figures
+by up to 15% on VSS::
 
     slice run       M7 straps VDD / VSS    with the slice's own drop
     workload        0.48% / 0.63%          0.90% / 0.99%
