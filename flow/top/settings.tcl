@@ -103,9 +103,11 @@ set clock_skew 20
 set clock_layers M4-M7
 
 # routing
-# Sign-off's extraction reads the st bus from slice 3 to the strip, which
-# crosses three channels and half the strip, 21 ps slower than the flow's
-# does, so setup is repaired to 25 ps on routes.
+# Sign-off's extraction reads the st buses from the slices to the strip,
+# which cross up to seven channels and half the strip, slower than the
+# flow's does: by 21 ps with M7 straps 10.8 um apart, and by 38 ps at
+# 3.6 um, where the buses take longer detours. Setup is repaired to 50 ps on
+# routes.
 set layer_adjustment 0.25
 set hold_margin 5
-set setup_margin 25
+set setup_margin 50
