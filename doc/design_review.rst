@@ -164,7 +164,9 @@ estimates.
        run, in which the two macros of one bank and one QoS macro are
        clocked in every cycle, alike in all slices, held to the same limits.
      - ir of ``signoff/qau_slice_bank0.toml`` to ``bank7``, and ``make
-       ir-sum``. The worst is 1.14% on VDD with bank 7 (run B2).
+       ir-sum`` and ``make ir-straps``. The top's M7 straps went from 10.8 to
+       3.6 um apart. Worst: 1.12% in the slice and 1.76% with the top's
+       straps (run B3).
    * - 15
      - The averaged rate had no time base.
      - Nothing said when the average decays. Decayed at each ACK, it would

@@ -118,7 +118,7 @@ written again.
 Sign-off status
 ---------------
 
-The full sign-off of each level passes (runs F4 and T6 in runs/), and the
+The full sign-off of each level passes (runs F5 and T11 in runs/), and the
 static IR runs with one bank and one QoS macro of each slice clocked in every
-cycle stay within the slice's share (run B2). The results and what is still
+cycle stay within the shares of both levels (run B3). The results and what is still
 open are in runs/ and in the table of the README.

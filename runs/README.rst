@@ -209,9 +209,59 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - -
      - `Top power grid`_
+   * - B3
+     - slice and top
+     - static IR, one bank at a time, M7 at 3.6 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.12% slice, 0.97% straps, 1.76% sum
+     - `Top power grid`_
+   * - T9
+     - top
+     - sign-off, M7 at 3.6 um, stopped after slack
+     - -11.5
+     - -11.5
+     - -
+     - 0
+     - -
+     - -
+     - `Top power grid`_
+   * - T10
+     - top
+     - detailed route, GDS, setup margin 50 ps
+     - +23.0 (flow)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - -
+     - `Top power grid`_
+   * - F5
+     - slice
+     - sign-off, by make signoff, feed points at 3.6 um
+     - +53.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,660
+     - `Top power grid`_
+   * - T11
+     - top
+     - sign-off, recorded, M7 at 3.6 um
+     - +14.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 4,653
+     - `Top power grid`_
 
 Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F4),
-``qau_top_place.png`` (run T1) and ``qau_top_final.png`` (run T6). Short
+``qau_top_place.png`` (run T1) and ``qau_top_final.png`` (run T11). Short
 excerpts of the recorded sign-off runs are in ``excerpts/``.
 
 
@@ -494,3 +544,121 @@ at the same width. The straps then take a third of M7 over the slices. The
 next route (T8) had no router violation and +26.9 ps of setup at SS in the
 flow, and every M6 strap of every slice still meets M7 vias. The slice's
 feed points follow the new crossings, 1,064 a rail in place of 361.
+
+Run B3 repeated the slice's IR runs of ``make signoff`` on the new crossings,
+and ``make ir-straps`` added the top's straps to each. Drops in percent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice run
+     - slice VDD
+     - slice VSS
+     - straps VDD
+     - straps VSS
+     - sum VDD
+     - sum VSS
+   * - workload
+     - 0.41
+     - 0.35
+     - 0.19
+     - 0.28
+     - 0.60
+     - 0.62
+   * - bank 0
+     - 0.70
+     - 0.82
+     - 0.85
+     - 0.78
+     - 1.54
+     - 1.61
+   * - bank 1
+     - 0.73
+     - 0.80
+     - 0.86
+     - 0.93
+     - 1.58
+     - 1.73
+   * - bank 2
+     - 0.70
+     - 0.80
+     - 0.83
+     - 0.71
+     - 1.53
+     - 1.50
+   * - bank 3
+     - 0.97
+     - 1.00
+     - 0.62
+     - 0.57
+     - 1.59
+     - 1.56
+   * - bank 4
+     - 0.70
+     - 0.83
+     - 0.92
+     - 0.83
+     - 1.62
+     - 1.66
+   * - bank 5
+     - 0.73
+     - 0.80
+     - 0.91
+     - 0.97
+     - 1.64
+     - 1.76
+   * - bank 6
+     - 0.69
+     - 0.78
+     - 0.86
+     - 0.76
+     - 1.55
+     - 1.55
+   * - bank 7
+     - 1.12
+     - 0.90
+     - 0.64
+     - 0.61
+     - 1.76
+     - 1.51
+
+Every figure is within its share (1.5% in the slice, 1.0% on the straps) and
+the sums within 2.5%. The straps' figures rest on the model of the check:
+the vias between M7 and M6 are left out, and the SRAM power on the
+typical-only views, so all of them are estimates.
+
+The top's run of the second ``make signoff`` (T9), on the 3.6 um straps,
+missed one setup path, again on an st bus::
+
+    g_slice[4].u_slice/st_bytes[0] -> g_counters[4].u_counters.event_bytes[0]
+    4 bus repeaters and 4 repair buffers (BUFx2), slack -11.5 ps (sign-off), +26.9 ps (flow)
+
+The denser straps leave fewer M7 tracks over the slices, and the buses took
+longer detours, which sign-off's extraction reads 38 ps slower than the
+flow's. The routing stage now repairs setup to 50 ps. It reaches +23.0 ps at
+most, on the bus from slice 7, which has seven channels and half the strip to
+cross (T10). The flow's cut resistances equal the platform's, so they are
+not the cause of the difference between the two extractions.
+
+The next run of the top (T11, ``excerpts/qau_top_T11.txt``) gave SIGNOFF PASS
+and renewed the top's rows of ``signoff.csv``. The slice's run of the same
+``make signoff`` (F5, ``excerpts/qau_slice_F5.txt``) passed every check,
+``record`` among them::
+
+    top    setup +14.0 ps at SS, hold +6.8 ps at FF, port skew 10.7 ps
+           clock slew 35.5 ps, power 213.1 mW, IR drop 0.92% on both rails
+           29,692 placed cells, 0 router and deck violations
+    slice  setup +53.7 ps at SS, hold +7.7 ps at FF, IR drop 0.41%
+
+With the straps 3.6 um apart, sign-off's own top run, which still charges
+each slice at one node, reads 0.92%. The project's scripts ran on these
+layouts, one at a time (``excerpts/own_checks.txt``): the scan shift
+simulations, the Vt mix (7.3% SLVT at both levels), the four-state run, flat
+timing in both modes at both corners (setup +17.8 ps, hold +6.1 ps, port
+registers within 15.8 ps of the strip's mean arrival), the IR sum (2.04%
+with sign-off's top figure) and the strap check (1.76%). Flat timing was
+also run with a port window of 1 ps, and failed as it should.
+
+Not run: one whole ``make signoff`` on these final layouts. Its parts ran
+separately, as listed, because the run takes over an hour and a half with the
+nine slice runs.

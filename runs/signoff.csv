@@ -15,16 +15,16 @@ qau_slice,timed_endpoints,11776
 qau_slice,wire_length_um,180887
 qau_top,bench_latency_cycles,10
 qau_top,bench_round_cycles,1034
-qau_top,cell_area_um2,4668.52
+qau_top,cell_area_um2,4652.84
 qau_top,core_area_um2,193697
 qau_top,die_area_um2,198615
 qau_top,excepted_endpoints,40
 qau_top,exceptions,11
-qau_top,hold_slack_ns,0.006536
+qau_top,hold_slack_ns,0.006768
 qau_top,max_delays_ns,0.909
 qau_top,period_ns,0.909
-qau_top,power_mw,213.103
-qau_top,setup_slack_ns,0.007918
+qau_top,power_mw,213.094
+qau_top,setup_slack_ns,0.014046
 qau_top,synth_cells,20171
 qau_top,timed_endpoints,26216
-qau_top,wire_length_um,331673
+qau_top,wire_length_um,328136
