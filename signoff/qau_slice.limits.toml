@@ -1,8 +1,9 @@
 # QoS accounting slice, hardened once and placed eight times
 kind = "block"
 kit = "asap7"
-# twice the planned 36,000 cells, as a ceiling
-cells = 72000
+# twice the planned 7,800 cells, as a ceiling; the first synthesis
+# corrected the plan's 36,000
+cells = 15600
 
 # functional clock
 [[timing.clock]]
@@ -35,3 +36,9 @@ max = 11
 [[goal]]
 figure = "bench_round_cycles"
 max = 1035
+
+# outline fixed at RTL freeze: 205.2 x 103.68 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 21270
+max = 21280

@@ -55,3 +55,9 @@ max = 13
 [[goal]]
 figure = "bench_round_cycles"
 max = 1037
+
+# outline fixed at RTL freeze: 213.84 x 928.8 um, eight slices and the south strip
+[[goal]]
+figure = "die_area_um2"
+min = 198600
+max = 198630
