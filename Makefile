@@ -70,6 +70,9 @@ MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
 GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl tools/layout_hooks.tcl
 
+# Project checks first, since the tools' own rules build on them
+.DEFAULT_GOAL := all
+include checks/checks.mk
 include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice model FORCE
@@ -190,8 +193,5 @@ FORCE:
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-include checks/checks.mk
-include tools/checks.mk
-include tools/eqcheck.mk
 include ci.mk
 include signoff.mk

@@ -69,3 +69,7 @@ define write_view
 	  $(LAYOUT) $(LAYOUT_OPTIONS) -log $(BUILD)/$(1)/views/$(2).log flow/$(FLOW_$(1))/views.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/views/$(2).log; exit 1; }
 endef
+
+# simulation runs and equivalence
+include tools/checks.mk
+include tools/eqcheck.mk
