@@ -1,15 +1,14 @@
 Design review
 =============
 
-The architecture of the unit was reviewed before design work by engineers who
-had no part in it and were given only the requirements and the architecture.
-They worked concrete cases through it step by step: area and pins against
-the floorplan, timing budgets across the boundaries and corners, the clock
-and power plans, and the hazards of the pipeline. They recomputed its budgets
-and reported only faults that they could show with a failing case. Findings 1
-to 12 come from that review. Findings 13 to 16 come from a second review of
-the changed architecture, made the same way. Each fix is part of the
-specification.
+The architecture of the unit was reviewed before design work, from the
+requirements and the architecture alone, by working concrete cases through it
+step by step: area and pins against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the hazards of the
+pipeline. Its budgets were recomputed, and only faults that could be shown
+with a failing case were reported. Findings 1 to 12 come from that review.
+Findings 13 to 16 come from a second review of the changed architecture, made
+the same way. Each fix is part of the specification.
 
 The table names the run of the slice or top testbench, or the sign-off item,
 that covers each finding. Figures that rest on the typical-only SRAM views are
