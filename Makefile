@@ -130,7 +130,7 @@ $(SLICE)/pdn.inputs: $(SLICE)/floorplan.odb $(FLOW_COMMON) \
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
 
 $(SLICE)/place.inputs: $(SLICE)/pdn.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
-  flow/slice/settings.tcl flow/slice/place.tcl flow/scan.tcl FORCE
+  flow/slice/settings.tcl flow/slice/place.tcl flow/scan.tcl flow/common/ties.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS))
 
 $(SLICE)/cts.inputs: $(SLICE)/place.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \

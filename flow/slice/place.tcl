@@ -7,6 +7,8 @@ file mkdir $::env(LEVEL_DIR)/reports
 
 set_routing_layers -signal $signal_layers
 
+source flow/common/ties.tcl
+
 # The area at the first placement sizes the core.
 global_placement -timing_driven -density $place_density
 report_design_area

@@ -50,6 +50,12 @@ set m6_pitch 5.4
 set signal_layers M2-M6
 set place_density 0.62
 
+# Tie cells have no timing arcs or load limits. Sixteen loads is a quarter of
+# an SRAM's 64 mask pins, 2.3 um of its pin edge.
+set tie_cells TIE*
+set tie_fanout 16
+set tie_span 5.0
+
 # scan
 set scan_chains 4
 set scan_column 10.0
