@@ -33,3 +33,16 @@ proc repair_on_extracted_routes {route_options rules_file hold_margin {setup_mar
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
     -route_args $route_options -extract_args [list -ext_model_file $rules_file]
 }
+
+# Parasitics of the written DEF from the extractor that sign-off uses, which
+# puts the coupling of a straight wire at its far end where laypnr's own
+# extraction spreads it along the wire (EXTRACTION in tools/tools.mk)
+proc write_reference_spef {def_file spef_file rules_file} {
+  set log $spef_file.log
+  file delete -force $spef_file
+  exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file EXTRACT_RULES=$rules_file \
+    $::env(EXTRACTION) -no_splash -no_init -threads 1 -exit flow/common/extract.tcl > $log 2>@1
+  if {![file exists $spef_file]} {
+    error "write_reference_spef: no $spef_file, see $log"
+  }
+}

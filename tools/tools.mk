@@ -3,6 +3,7 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
+EXTRACTION := openroad
 GDS_MERGE := klayout
 
 # synthesis
@@ -39,7 +40,7 @@ $(BUILD)/%.odb $(BUILD)/%.def &: $(BUILD)/%.inputs
 	  LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES_$(*D))" \
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(MACRO_TYPICAL_LIB_FILES_$(*D))" \
 	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES_$(*D))" \
-	  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTION=$(EXTRACTION) \
 	  $(LAYOUT) $(LAYOUT_OPTIONS) -log $(BUILD)/$*.log flow/$(FLOW_$(*D))/$(*F).tcl > /dev/null \
 	  || { tail -30 $(BUILD)/$*.log; exit 1; }
 
