@@ -142,7 +142,7 @@ $(SLICE)/route.inputs: $(SLICE)/cts.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
 
 $(SLICE)/final.inputs: $(SLICE)/route.odb $(SDC_FILES_qau_slice) $(FLOW_COMMON) \
-  flow/slice/final.tcl flow/common/report.tcl FORCE
+  flow/slice/final.tcl flow/common/report.tcl flow/common/extract.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
 
 $(SLICE_VIEWS)/views.inputs: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SDC_FILES_qau_slice) \
@@ -182,7 +182,7 @@ $(TOP)/route.inputs: $(TOP)/cts.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_
 
 $(TOP)/final.inputs: $(TOP)/route.odb $(SDC_FILES_qau_top) $(FLOW_COMMON) $(MACRO_LIB_FILES_qau_top) \
   $(MACRO_FAST_LIB_FILES_qau_top) flow/top/settings.tcl flow/top/final.tcl flow/top/clock.tcl \
-  flow/common/report.tcl FORCE
+  flow/common/report.tcl flow/common/extract.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_OPTIONS) $(LAYOUT_DONT_USE_CELLS) $(FAST_LIB_FILES))
 
 # The top's GDS also takes the slice's.

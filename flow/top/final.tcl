@@ -18,14 +18,16 @@ if {$floating > 0} {
   error "final: $floating supply pins of cells on no net"
 }
 
-# Sign-off reads these, so they are written before extraction, which drops
-# the router's patches.
+# Sign-off and the extraction read these.
 write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(LEVEL_DIR)/final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/final.spef
+# Parasitics from sign-off's extractor. It puts the coupling of a straight
+# wire at the wire's far end, and the layout tool's own extraction spreads it
+# along the wire, which read the top's long st buses up to 44 ps faster.
+write_reference_spef $::env(LEVEL_DIR)/final.def $::env(LEVEL_DIR)/final.spef \
+  $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_spef $::env(LEVEL_DIR)/final.spef
 write_sdc $::env(LEVEL_DIR)/final.sdc
 
