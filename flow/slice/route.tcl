@@ -17,14 +17,16 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # repair on global routes
-# Hold is padded to 5 ps here. The inputs are padded 25 ps more, against an
+# Hold is padded to 5 ps here. The inputs are padded 32 ps more, against an
 # earlier input delay that holds for hold repair alone. The top times its fb
 # and scan_in ports from the mean arrival at its strip, with 5% derates on
 # both clock paths and no common path to credit, which takes up to 18 ps of
 # hold from these inputs. With both corners loaded, as here, the fast corner
-# also reads inputs about 3 ps better than sign-off does.
+# also reads inputs about 3 ps better than sign-off does, and sign-off's
+# extraction reads the top's clock to a slice up to 6 ps later than the
+# repair of the top does.
 set hold_margin 5
-set input_hold_margin 25
+set input_hold_margin 32
 global_route -start_incremental
 repair_design
 repair_timing -setup
