@@ -103,11 +103,10 @@ set clock_skew 20
 set clock_layers M4-M7
 
 # routing
-# Sign-off's extraction reads the st buses from the slices to the strip,
-# which cross up to seven channels and half the strip, slower than the
-# flow's does: by 21 ps with M7 straps 10.8 um apart, and by 38 ps at
-# 3.6 um, where the buses take longer detours. Setup is repaired to 50 ps on
-# routes.
+# The repair on routes times with the layout tool's own extraction, which
+# spreads a wire's coupling along it. Sign-off's puts the coupling at the far
+# end, and reads the st buses from the slices to the strip up to 44 ps
+# slower, so setup is repaired to 50 ps (derived in the specification).
 set layer_adjustment 0.25
 set hold_margin 5
 set setup_margin 50
