@@ -74,6 +74,8 @@ FLAT_CORNERS := slow fast
 FLAT_SLICES := 8
 FLAT_THREADS ?= 4
 FLAT_PORT_WINDOW := 0.05
+# Hold inside a block reads up to a few ps worse flat than alone: 5 ps stay.
+FLAT_HOLD_FLOOR := 5
 FLAT_RC_slow := SS
 FLAT_RC_fast := FF
 FLAT_LIBS_slow = $(LIB_FILES)
@@ -110,7 +112,7 @@ $(FLAT_DIR)/%.out: $(if $(filter place,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST)) FORCE
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v \
 	  FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$(FLAT_RC_$(word 2,$(subst _, ,$*))).spef \
-	  FLAT_SLICES=$(FLAT_SLICES) FLAT_PORT_WINDOW=$(FLAT_PORT_WINDOW) FLAT_REPORTS=$(@D) \
+	  FLAT_SLICES=$(FLAT_SLICES) FLAT_PORT_WINDOW=$(FLAT_PORT_WINDOW) FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) FLAT_REPORTS=$(@D) \
 	  $(LAYOUT) -exit -no_init -no_splash -threads $(FLAT_THREADS) -log $(@D)/$*.log \
 	  checks/flat_timing.tcl > $@ 2>&1 || true
 	@grep -E '^(FIGURE|FAIL|note|FLAT TIMING)|level +registers|^(strip|g_slice)' $@ || tail -n 20 $@
