@@ -129,6 +129,8 @@ foreach {side check} {max setup min hold} {
   figure flat_${check}_tns $total
   if {$worst < 0} {
     fail "$check worst slack [format %.1f $worst] ps"
+  } elseif {$check eq "hold" && $worst < $::env(FLAT_HOLD_FLOOR)} {
+    fail "hold worst slack [format %.1f $worst] ps, under the $::env(FLAT_HOLD_FLOOR) ps kept for the blocks"
   }
   report_checks -path_delay $side -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $reports/${session}_$check.rpt
