@@ -8,7 +8,9 @@ boundaries and corners, the clock and power plans, and the hazards of the
 pipeline. Its budgets were recomputed, and only faults that could be shown
 with a failing case were reported. Findings 1 to 12 come from that review.
 Findings 13 to 16 come from a second review of the changed architecture, made
-the same way. Each fix is part of the specification.
+the same way, and finding 17 from reading the routed slice. The fixes of
+findings 1 to 16 are part of the specification, and that of 17 is in the
+slice's place stage.
 
 The table names the run of the slice or top testbench, or the sign-off item,
 that covers each finding. Figures that rest on the typical-only SRAM views are
@@ -184,6 +186,15 @@ estimates.
      - The epoch counts from 1 to 15 and skips 0. A tag aliases after
        fifteen slots without a visit, which a running round never allows.
      - slice: fields
+   * - 17
+     - Every constant SRAM pin had a tie cell of its own.
+     - A slice held 1,389 tie cells, 1,024 of them on the bank macros' write
+       masks, 12% of its placed cells and about 9% of the unit's, on the rows at
+       the pin channels that the hold buffers of the pins need.
+     - low
+     - One tie serves up to 16 pins of a macro within 5 um, on a free row
+       beside the pin channel. A slice holds 93 ties.
+     - slice sign-off, electrical and placement (run F12)
 
 The first review also worked through these and found them sound: the
 forwarding table for distances 1 to 4 with the youngest match winning, the

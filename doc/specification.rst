@@ -656,6 +656,49 @@ since a BUFx2 at SS with the derate takes 23 to 35 ps before any wire.
      - 30% of the 10 ns period
      - the tester
 
+Margins of the flow
+-------------------
+
+The layout tool repairs timing on its own extraction, and sign-off extracts
+the same routes with the same RC rules and via resistances. The two differ in
+where they put the coupling capacitance of a straight wire. The layout tool
+spreads it along the wire, in pieces of 50 ohm or less. Sign-off's extractor
+puts the coupling of each straight wire at its far end, so its wire delay is
+longer by about R x Cc / 2 and never shorter. This matters on the top's st
+buses. Each of their repeater stages is one M7 run of about 110 um, 1,330 to
+1,410 ohm, beside other bits of the same bus, with up to 27 fF of coupling.
+One such stage reads 23 ps in the layout tool and 43 ps at sign-off. Over a
+path of three stages and the wire into the strip, sign-off reads up to 44 ps
+less slack (run X1).
+
+The final stage of each level therefore extracts with sign-off's extractor,
+so that its reports and the SPEF of the hand-off agree with sign-off. On the
+top's final layout the flow reports setup +19.3 ps and hold +7.2 ps, and
+sign-off +19.4 ps and +7.2 ps (runs T16 and T17). The repair before it still reads its own extraction, so
+the margins of the repair on routes are derived from the largest difference
+seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - derivation
+   * - top setup, repair on routes
+     - 50 ps
+     - 44.4 ps, the largest difference on an st path (run X1), and 5 ps
+   * - slice input hold, repair on global and extracted routes
+     - 32 ps more than elsewhere
+     - 18 ps for derates without a common clock path at the top, 3 ps for
+       the fast corner read with both corners loaded, 6 ps for sign-off's
+       later clock at a slice pin (runs T12 and T13), and 5 ps
+   * - hold elsewhere, repair on global routes
+     - 5 ps
+     - the hold uncertainty of 8 ps already covers the clock
+   * - flat hold at FF, the project's flat timing
+     - at least 5 ps
+     - hold inside a block reads a few ps worse flat than alone
+
 Vt
 --
 

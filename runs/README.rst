@@ -662,3 +662,175 @@ also run with a port window of 1 ps, and failed as it should.
 Not run: one whole ``make signoff`` on these final layouts. Its parts ran
 separately, as listed, because the run takes over an hour and a half with the
 nine slice runs.
+
+
+Shared tie cells
+----------------
+
+Synthesis leaves one tie cell for each constant, and the repair before the
+tree gave every load its own. In the slice that made 1,389 tie cells, 1,024
+TIEHI on the bank macros' write masks, 364 TIELO on the unused data bits of
+the macros and 5 on the spare output bits. The place stage now shares them
+before global placement: one tie for up to 16 pins of one macro within 5 um,
+fixed on a free site, and the repair leaves those nets alone. Tie cells have
+no arcs and the kit gives them no load limit, and sign-off's electrical check
+passed on them.
+
+The first trials put the ties down after global placement (F6) or left them
+to the placer (F7). The placer does not pull a cell towards the pins of a
+constant net, and the pin channels between the facing bank macros have no
+rows. The ties then sat 30 to 35 um from their pins, some over the far edge
+of a macro. A tie fixed in the mouth of a pin channel (F8) took the sites
+that the mouths keep for the hold buffers of the pins, and the slice needed
+1,825 hold buffers against 1,509 before. The ties now stand on the nearest
+free rows beside the mouths (F9), at most 33 um of wire from the deepest pin
+that they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one tie a pin (F5)
+     - shared ties (F12)
+   * - synthesized cells
+     - 7,804
+     - 7,804
+   * - placed cells, sign-off
+     - 11,890
+     - 10,667
+   * - tie cells
+     - 1,389
+     - 93
+   * - standard-cell area, sign-off
+     - 1,659.6 um2
+     - 1,608.8 um2
+   * - leakage, sign-off, SRAMs included
+     - 2.596 mW
+     - 2.596 mW
+   * - wire, sign-off
+     - 180,887 um
+     - 153,125 um
+   * - setup at SS, hold at FF
+     - +53.7 ps, +7.7 ps
+     - +53.5 ps, +6.4 ps
+
+F12 also carries the input hold padding of 32 ps of the next section. The
+ties' own leakage is small beside the SRAMs' and does not show in the
+sign-off figure. Repair buffers move between runs by a few hundred with the
+clock tree, so their count is not a figure of the change.
+
+
+Extraction against sign-off's
+-----------------------------
+
+The flow read the top's st buses 20 to 40 ps more optimistic than sign-off.
+Run X1 timed the ten worst st paths of T11 in the layout tool with the flow's
+reads, once on each extraction. With sign-off's SPEF the layout tool gives
+sign-off's slack within 0.5 ps on every path, so libraries, slice views,
+derates, CRPR, loads and constraints are read alike. The whole difference
+lies in the data wires. Both extractions agree on total capacitance within
+5% and on resistance within 0.5%, and both carry the via resistances. They
+differ in where the coupling sits::
+
+    net                       R (ohm)   Cc (fF)        Elmore (ps)
+                                        flow / s-o     flow / sign-off
+    bus_repeater_517_output   1,625     24.4 / 27.0    23.0 / 42.7
+    bus_repeater_454_output   1,709     18.1 / 19.8    18.4 / 32.8
+    bus_repeater_868_output   2,026      7.7 / 7.7     16.4 / 21.3
+
+Sign-off's extractor makes a straight wire one resistor and puts all of its
+coupling at the far end, and the layout tool's cuts it into pieces of 50 ohm
+or less with the coupling spread along them. No option of the layout tool's
+extractor moves the coupling so. Slack of the ten paths, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - sign-off
+     - flow
+     - difference
+   * - g_counters[7].event_class[1]
+     - +14.1
+     - +23.0
+     - 9.3
+   * - g_counters[4].event_bytes[0]
+     - +21.5
+     - +55.6
+     - 34.2
+   * - g_counters[5].event_bytes[4]
+     - +22.6
+     - +54.2
+     - 31.6
+   * - g_counters[6].event_class[0]
+     - +26.4
+     - +36.2
+     - 10.2
+   * - g_counters[7].event_class[0]
+     - +27.7
+     - +41.7
+     - 14.3
+   * - g_counters[5].event_bytes[6]
+     - +31.8
+     - +76.1
+     - 44.4
+   * - g_counters[5].event_bytes[0]
+     - +34.8
+     - +77.4
+     - 42.7
+   * - g_counters[5].event_bytes[10]
+     - +38.9
+     - +74.8
+     - 36.0
+   * - g_counters[5].event_bytes[12]
+     - +39.7
+     - +79.4
+     - 39.8
+   * - g_counters[4].event_valid
+     - +45.6
+     - +62.3
+     - 16.8
+
+The final stage of each level now writes its SPEF with sign-off's extractor
+from the written DEF, and reads it for the final reports. On the next top
+(T12) the flow reported setup +14.44 ps and hold +4.55 ps, and sign-off's
+slack check +14.47 ps and +4.30 ps. The repair on routes still works on the
+layout tool's extraction, so the top keeps its setup margin of 50 ps, now
+derived in the specification from the 44.4 ps above.
+
+
+Hold after the extraction change
+--------------------------------
+
+With the final reports on sign-off's extraction, the top's worst hold was
++4.3 ps at FF, from fb1_data[43] into slice 1. The repair of the top had read
+that path at 10 ps or more. Sign-off's extraction puts the top's clock at a
+slice pin later, which takes hold from the request ports into the slices.
+Three changes at the top were tried and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS
+     - hold at FF
+   * - T13
+     - hold margin 10 ps on global and extracted routes
+     - -36.5
+     - +4.3
+   * - T14
+     - request ports padded 10 ps more for hold
+     - -52.0
+     - +7.2
+   * - T15
+     - request ports padded 5 ps more
+     - -44.4
+     - +3.8
+
+Each left the repair on routes short of its setup margin (it stopped at -2 to
+-14 ps in its own extraction) and brought 1,500 hold buffers or more. A slice
+whose other paths were also padded to 10 ps on extracted routes (F10) cost 740
+more repair buffers. The slice's inputs are now padded 32 ps for hold instead
+of 25 (F11), and the views carry that to the top. The top (T16) reports setup
++19.3 ps and hold +7.2 ps, with the slice at +52.6 ps and +6.4 ps.
