@@ -11,7 +11,7 @@ SIMULATOR_THREADS ?= 2
 .PHONY: fourstate scan-sim-slice scan-sim-top
 
 # four-state run of qau_top from unknown values
-FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
+FOURSTATE_DIR ?= $(CHECKS_DIR)/fourstate
 FOURSTATE_RTL ?= rtl
 FOURSTATE_SEED ?= 1
 FOURSTATE_FILES := $(MACRO_MODELS) tb/models/icg_model.sv tb/qau_fourstate_tb.sv
@@ -28,31 +28,45 @@ fourstate:
 
 # Scan shift simulation of a placed level. Each level names its netlists (its
 # own and those of the blocks inside it), its chains and its shift clocks.
+# SCAN_SLICE_DIR takes the slice of an ECO revision (build/eco1/qau_slice),
+# which is read from its final database, since its ECO ran after routing.
+SCAN_SLICE_DIR ?= $(SLICE)
+SCAN_SLICE_STAGE ?= $(if $(filter $(SLICE),$(SCAN_SLICE_DIR)),place,final)
+SCAN_DIR = $(CHECKS_DIR)$(patsubst $(BUILD)%/qau_slice,%,$(SCAN_SLICE_DIR))
 SCAN_CHAINS_qau_slice := 4
 SCAN_CLOCKS_qau_slice := core_clk
-SCAN_NETLISTS_qau_slice ?= $(CHECKS_DIR)/scan_qau_slice/netlist.v
+SCAN_NETLISTS_qau_slice ?= $(SCAN_DIR)/scan_qau_slice/netlist.v
 
 # The top's chains run on both clocks and through the slices, whose netlist
 # comes from the slice's placed database.
 SCAN_CHAINS_qau_top := 37
 SCAN_CLOCKS_qau_top := core_clk tmg_clk
-SCAN_NETLISTS_qau_top ?= $(CHECKS_DIR)/scan_qau_top/netlist.v $(CHECKS_DIR)/scan_qau_slice/netlist.v
+SCAN_NETLISTS_qau_top ?= $(SCAN_DIR)/scan_qau_top/netlist.v $(SCAN_DIR)/scan_qau_slice/netlist.v
 
-$(CHECKS_DIR)/scan_%/netlist.v: $(BUILD)/%/place.odb checks/scan_sim_netlist.tcl
+SCAN_NETLIST_OPTIONS ?= $(LAYOUT_OPTIONS)
+
+define scan_netlist
 	@mkdir -p $(@D)
-	@NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) $(LAYOUT_OPTIONS) -log $(@D)/netlist.log \
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) $(SCAN_NETLIST_OPTIONS) -log $(@D)/netlist.log \
 	  checks/scan_sim_netlist.tcl > /dev/null || { tail -20 $(@D)/netlist.log; exit 1; }
+endef
+
+$(SCAN_DIR)/scan_qau_slice/netlist.v: $(SCAN_SLICE_DIR)/$(SCAN_SLICE_STAGE).odb checks/scan_sim_netlist.tcl
+	$(scan_netlist)
+
+$(SCAN_DIR)/scan_qau_top/netlist.v: $(TOP)/place.odb checks/scan_sim_netlist.tcl
+	$(scan_netlist)
 
 define scan_simulation
 	@$(PYTHON) checks/scan_sim.py --top $(1) --netlist $(SCAN_NETLISTS_$(1)) \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --clock $(SCAN_CLOCKS_$(1)) \
 	  --scan-enable scan_en --scan-in scan_in --scan-out scan_out --chains $(SCAN_CHAINS_$(1)) \
-	  --out $(CHECKS_DIR)/scan_$(1)
-	@$(SIMULATOR) sim $(CELL_MODELS) $(CHECKS_DIR)/scan_$(1)/extra_cells.v $(MACRO_MODELS) \
-	  $(SCAN_NETLISTS_$(1)) $(CHECKS_DIR)/scan_$(1)/scan_tb.sv --top scan_tb -nospecify \
-	  --threads $(SIMULATOR_THREADS) > $(CHECKS_DIR)/scan_$(1)/run.log 2>&1; \
-	  status=$$?; grep -v ': warning: ' $(CHECKS_DIR)/scan_$(1)/run.log | tail -n $$(($(SCAN_CHAINS_$(1)) + 8)); \
-	  [ $$status -eq 0 ] && tail -n 1 $(CHECKS_DIR)/scan_$(1)/run.log | grep -q '^SCAN PASS'
+	  --out $(SCAN_DIR)/scan_$(1)
+	@$(SIMULATOR) sim $(CELL_MODELS) $(SCAN_DIR)/scan_$(1)/extra_cells.v $(MACRO_MODELS) \
+	  $(SCAN_NETLISTS_$(1)) $(SCAN_DIR)/scan_$(1)/scan_tb.sv --top scan_tb -nospecify \
+	  --threads $(SIMULATOR_THREADS) > $(SCAN_DIR)/scan_$(1)/run.log 2>&1; \
+	  status=$$?; grep -v ': warning: ' $(SCAN_DIR)/scan_$(1)/run.log | tail -n $$(($(SCAN_CHAINS_$(1)) + 8)); \
+	  [ $$status -eq 0 ] && tail -n 1 $(SCAN_DIR)/scan_$(1)/run.log | grep -q '^SCAN PASS'
 endef
 
 scan-sim-slice: $(SCAN_NETLISTS_qau_slice) $(CELL_MODELS)
@@ -66,7 +80,8 @@ scan-sim-top: $(SCAN_NETLISTS_qau_top) $(CELL_MODELS)
 # from their sign-off runs. FLAT_STAGE=place is a dry run on the placed top,
 # with ideal clocks and estimated parasitics at the top.
 FLAT_STAGE ?= final
-FLAT_DIR = $(CHECKS_DIR)/flat/$(FLAT_STAGE)
+FLAT_DIR ?= $(CHECKS_DIR)/flat/$(FLAT_STAGE)
+FLAT_CONSTRAINTS ?= constraints
 FLAT_TOP_RUN ?= $(BUILD)/signoff/top_full
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/slice_full
 FLAT_MODES := func shift
@@ -107,7 +122,7 @@ $(FLAT_DIR)/%.out: $(if $(filter place,$(FLAT_STAGE)),$(FLAT_TOP_NETLIST)) FORCE
 	@mkdir -p $(@D)
 	@echo "flat timing, mode $(word 1,$(subst _, ,$*)), corner $(word 2,$(subst _, ,$*))"
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	  FLAT_SDC=constraints/qau_top_$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_SDC=$(FLAT_CONSTRAINTS)/qau_top_$(word 1,$(subst _, ,$*)).sdc \
 	  FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v \

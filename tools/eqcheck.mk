@@ -36,6 +36,13 @@ equiv-slice: $(EQUIV_DB_qau_slice) $(SLICE)/synth.v tools/equiv_netlist.tcl tool
 equiv-top: $(EQUIV_DB_qau_top) $(TOP)/synth.v $(MACRO_LIB_FILES_qau_top) tools/equiv_netlist.tcl tools/equiv_job.py
 	$(call equivalence,qau_top)
 
+# A key of its own can name the design's top, RTL, folders of synthesis
+# stages for the hints and layout options (EQUIV_TOP_KEY, EQUIV_RTL_KEY,
+# EQUIV_HINTS_KEY, EQUIV_LAYOUT_OPTIONS_KEY): a
+# revision's netlist follows the base's synthesis outside its patch, so its
+# proof takes the stages of both.
+equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
+
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with its inputs in in/. Exit 0
 # alone passes: 1 is a difference, 2 no answer within the budget.
@@ -44,16 +51,19 @@ define equivalence
 	@mkdir -p $(EQUIV_DIR)/$(1)
 	@work=$$(cd $(EQUIV_DIR)/$(1) && pwd -P) || exit 1; \
 	rm -rf $$work/in $$work/report.json; mkdir -p $$work/in; \
-	$(SYNTHESIS) ref --top $(1) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
+	$(SYNTHESIS) ref --top $(call equiv_top,$(1)) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $$work/findings.txt \
-	  -o $$work/in/ref.v $(RTL_$(1)) > $$work/ref.log 2>&1 \
+	  -o $$work/in/ref.v $(or $(EQUIV_RTL_$(1)),$(RTL_$(1))) > $$work/ref.log 2>&1 \
 	  || { tail -20 $$work/ref.log; exit 1; }; \
 	EQUIV_DB=$(EQUIV_DB_$(1)) EQUIV_NETLIST=$$work/in/net.v EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
-	  $(LAYOUT) $(LAYOUT_OPTIONS) -log $$work/netlist.log tools/equiv_netlist.tcl > /dev/null \
+	  $(LAYOUT) $(or $(EQUIV_LAYOUT_OPTIONS_$(1)),$(LAYOUT_OPTIONS)) -log $$work/netlist.log tools/equiv_netlist.tcl > /dev/null \
 	  || { tail -20 $$work/netlist.log; exit 1; }; \
-	cp -r $(BUILD)/$(1)/synth_stages $$work/in/stages || exit 1; \
-	$(PYTHON) tools/equiv_job.py --work $$work --top $(1) --reference $$work/in/ref.v \
-	  --netlist $$work/in/net.v --hints $$work/in/stages --lib $(EQUIV_LIBS_$(1)) \
+	hints=; for stages in $(or $(EQUIV_HINTS_$(1)),$(BUILD)/$(1)/synth_stages); do \
+	  hints="$$hints $$work/in/stages$$(echo $$hints | wc -w)"; \
+	  cp -r $$stages $${hints##* } || exit 1; \
+	done; \
+	$(PYTHON) tools/equiv_job.py --work $$work --top $(call equiv_top,$(1)) --reference $$work/in/ref.v \
+	  --netlist $$work/in/net.v --hints $$hints --lib $(EQUIV_LIBS_$(1)) \
 	  --clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS) --threads $(EQUIV_THREADS) \
 	  --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB) --out $$work/job.yaml || exit 1; \
 	cd $$work; start=$$(date +%s); status=0; \

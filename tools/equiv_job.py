@@ -41,7 +41,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints", nargs="+", required=True,
+                        help="folders of synthesis stages; an ECO gives its patched RTL's and the base's")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
@@ -87,7 +88,7 @@ def main():
     if constants:
         lines.append(f"constants: {{{constants}}}")
     lines += [
-        f"hints: {quoted([inside(args.hints)])}",
+        f"hints: {quoted(inside(hints) for hints in args.hints)}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         f"budget_rss_gb: {args.memory}",

@@ -71,6 +71,7 @@ define write_view
 	  || { tail -30 $(BUILD)/$(1)/views/$(2).log; exit 1; }
 endef
 
-# simulation runs and equivalence
+# simulation runs, equivalence and the ECO revisions
 include tools/checks.mk
 include tools/eqcheck.mk
+include tools/eco.mk
