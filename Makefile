@@ -70,9 +70,11 @@ MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
 GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl tools/layout_hooks.tcl
 
-# Project checks first, since the tools' own rules build on them
+# Project checks and the ECO revisions' sources first, since the tools' own
+# rules build on them
 .DEFAULT_GOAL := all
 include checks/checks.mk
+include eco.mk
 include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice model FORCE

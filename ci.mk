@@ -10,7 +10,8 @@ CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS := model checks signoff-slice signoff-top \
   flow-slice gate-slice equiv-slice early-slice floorplan-slice \
-  flow-top gate-top equiv-top early-top floorplan-top
+  flow-top gate-top equiv-top early-top floorplan-top \
+  flow-eco1 gate-eco1 equiv-eco1 flow-eco2 gate-eco2 equiv-eco2
 
 CI_LEF_FILES = $(LEF_FILES)
 CI_TOP_LEF_FILES = $(LEF_FILES) $(SLICE_VIEWS)/qau_slice.lef
@@ -122,3 +123,26 @@ ci-floorplan-top:
 	@test -e $(CI_LOGS)/top.placed || { echo "the top was not placed in this run"; exit 1; }
 	python3 checks/floorplan_check.py top $(TOP)/place.def \
 	  --lef $(CI_TOP_LEF_FILES) --settings flow/top/settings.tcl
+
+# ECO revisions of the slice, each from the routed slice of the step before
+# it, through the final stage and the synthesis of the patched RTL
+CI_ECO_FROM_eco1 := flow-slice
+CI_ECO_FROM_eco2 := flow-eco1
+
+define ci_eco_steps
+ci-flow-$(1):
+	@test -e $(CI_LOGS)/$(CI_ECO_FROM_$(1)).pass || { echo "the slice that $(1) starts from was not built in this run"; exit 1; }
+	$(MAKE) --no-print-directory $(BUILD)/$(1)/qau_slice/route.odb
+	@touch $(CI_LOGS)/$(1).routed
+	$(MAKE) --no-print-directory $(BUILD)/$(1)/qau_slice/final.odb $(BUILD)/$(1)/qau_slice/synth.v
+
+ci-gate-$(1):
+	@test -e $(CI_LOGS)/$(1).routed || { echo "$(1) was not routed in this run"; exit 1; }
+	python3 checks/flow_gate.py qau_slice-$(1) $(BUILD)/$(1)/qau_slice/route.log
+
+ci-equiv-$(1):
+	@test -e $(CI_LOGS)/flow-$(1).pass || { echo "$(1) was not laid out in this run"; exit 1; }
+	$(MAKE) --no-print-directory equiv-$(1)
+
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call ci_eco_steps,$(revision))))

@@ -5,19 +5,51 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
 
+# Revisions to sign off: the base and the ECO revisions on its layout
+REVISIONS ?= base eco1 eco2
+SIGNOFF_ECO_REVISIONS = $(filter-out base,$(REVISIONS))
+
 # Runs of the sign-off command, in order: each level's whole run, and
 # between them the slice's runs of its bank workloads, one for each
 # signoff/qau_slice_bank*.toml. These judge power and IR drop alone, so their
 # best verdict is SIGNOFF PARTIAL, and they pass when every check that they
 # ran passed.
 SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml))
-SIGNOFF_RUNS := slice_full $(SIGNOFF_BANK_RUNS) top_full
+SIGNOFF_RUNS := $(if $(filter base,$(REVISIONS)),slice_full $(SIGNOFF_BANK_RUNS) top_full)
 SIGNOFF_ARGS_slice_full := signoff/qau_slice.toml
 SIGNOFF_ARGS_top_full := signoff/qau_top.toml
 $(foreach run,$(SIGNOFF_BANK_RUNS),$(eval SIGNOFF_ARGS_$(run) := signoff/qau_$(run).toml --only power,ir))
 
 # The project's own scripts. Flat timing and the IR sum read the runs above.
-SIGNOFF_SCRIPTS := scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
+SIGNOFF_SCRIPTS := $(if $(filter base,$(REVISIONS)),scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps)
+
+# An ECO revision's runs and scripts go under its name. Its bank runs take
+# the revision's settings, and its scripts read its slice, its RTL and its
+# runs. The top's own layout is the base's, so its Vt mix is not run again.
+define signoff_revision
+SIGNOFF_RUNS += $(1)/slice_full $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS)) $(1)/top_full
+SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice-$(1).toml
+SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top-$(1).toml
+$(foreach run,$(SIGNOFF_BANK_RUNS),
+SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(run).toml -D settings=signoff/qau_slice_revision.toml \
+  -D level=qau_slice-$(1) -D revision=$(1) --only power,ir)
+
+SIGNOFF_SCRIPTS += $(addprefix $(1)/,equiv scan-sim-slice scan-sim-top vt-mix-slice fourstate flat-timing ir-sum ir-straps)
+SIGNOFF_MAKE_$(1)/equiv := equiv-$(1)
+SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice
+SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice
+SIGNOFF_MAKE_$(1)/vt-mix-slice := vt-mix-slice VT_MIX_SLICE_DEF=$(BUILD)/$(1)/qau_slice/final.def
+SIGNOFF_MAKE_$(1)/fourstate := fourstate FOURSTATE_RTL=$(BUILD)/$(1)/src/rtl FOURSTATE_DIR=$(CHECKS_DIR)/$(1)/fourstate
+SIGNOFF_MAKE_$(1)/flat-timing := flat-timing FLAT_TOP_RUN=$(SIGNOFF_DIR)/$(1)/top_full \
+  FLAT_SLICE_RUN=$(SIGNOFF_DIR)/$(1)/slice_full FLAT_DIR=$(CHECKS_DIR)/$(1)/flat/final \
+  FLAT_CONSTRAINTS=$(BUILD)/$(1)/src/constraints
+SIGNOFF_IR_RUNS_$(1) := IR_TOP_RUN=$(SIGNOFF_DIR)/$(1)/top_full IR_SLICE_POWER_RUN=$(SIGNOFF_DIR)/$(1)/slice_full \
+  IR_SLICE_RUNS="$(SIGNOFF_DIR)/$(1)/slice_full $(addprefix $(SIGNOFF_DIR)/$(1)/,$(SIGNOFF_BANK_RUNS))"
+SIGNOFF_MAKE_$(1)/ir-sum := ir-sum $$(SIGNOFF_IR_RUNS_$(1))
+SIGNOFF_MAKE_$(1)/ir-straps := ir-straps $$(SIGNOFF_IR_RUNS_$(1))
+
+endef
+$(foreach revision,$(SIGNOFF_ECO_REVISIONS),$(eval $(call signoff_revision,$(revision))))
 
 define signoff_checks_passed
 import json, sys
@@ -30,6 +62,7 @@ export signoff_checks_passed
 # SIGNOFF PASS on the last line passes, and SIGNOFF OPEN is not signed off.
 define signoff_run
 	@echo "sign-off run $(1)"
+	$(if $(findstring /,$(1)),@mkdir -p $(dir $(SIGNOFF_DIR)/$(1)))
 	@$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_CORES) \
 	  > $(SIGNOFF_DIR)/$(1).log 2>&1; \
 	verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
@@ -37,7 +70,7 @@ define signoff_run
 	  "SIGNOFF PASS"*) result=PASS ;; \
 	  "SIGNOFF OPEN"*) result=OPEN ;; \
 	  "SIGNOFF PARTIAL"*) \
-	    if [ -n "$(filter $(1),$(SIGNOFF_BANK_RUNS))" ] \
+	    if [ -n "$(filter $(SIGNOFF_BANK_RUNS),$(notdir $(1)))" ] \
 	      && $(PYTHON) -c "$$signoff_checks_passed" $(SIGNOFF_DIR)/$(1)/report.json; then \
 	      result=PASS; \
 	    else \
@@ -51,7 +84,8 @@ endef
 
 define signoff_script
 	@echo "script $(1)"
-	@if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_DIR)/scripts/$(1).log 2>&1; then \
+	$(if $(findstring /,$(1)),@mkdir -p $(dir $(SIGNOFF_DIR)/scripts/$(1)))
+	@if $(MAKE) --no-print-directory $(or $(SIGNOFF_MAKE_$(1)),$(1)) > $(SIGNOFF_DIR)/scripts/$(1).log 2>&1; then \
 	  result=PASS; \
 	else \
 	  result=FAIL; \
@@ -63,7 +97,7 @@ endef
 .PHONY: signoff
 
 signoff:
-	$(MAKE) --no-print-directory slice top
+	$(MAKE) --no-print-directory $(strip slice top $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)))
 	@mkdir -p $(SIGNOFF_DIR)/scripts
 	@rm -f $(SIGNOFF_SUMMARY)
 	@$(if $(SIGNOFF_BANK_RUNS),true,echo "FAIL  slice bank runs: no signoff/qau_slice_bank*.toml" >> $(SIGNOFF_SUMMARY))

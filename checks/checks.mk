@@ -5,7 +5,9 @@ PYTHON ?= python3
 
 .PHONY: vt-mix-slice vt-mix-top test-vt-mix
 
-vt-mix-slice: $(SLICE)/place.def
+VT_MIX_SLICE_DEF ?= $(SLICE)/place.def
+
+vt-mix-slice: $(VT_MIX_SLICE_DEF)
 	$(PYTHON) checks/vt_mix.py $<
 
 vt-mix-top: $(TOP)/place.def
@@ -30,6 +32,7 @@ $(CELL_MODELS): $(CELL_LIBS)
 IR_BANKS := 0 1 2 3 4 5 6 7
 IR_TOP_RUN ?= $(BUILD)/signoff/top_full
 IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(foreach bank,$(IR_BANKS),$(BUILD)/signoff/slice_bank$(bank))
+IR_SLICE_POWER_RUN ?= $(BUILD)/signoff/slice_full
 
 .PHONY: ir-sum test-ir-sum
 
@@ -48,6 +51,6 @@ test-ir-sum:
 ir-straps:
 	$(PYTHON) checks/ir_straps.py --top-def $(TOP)/final.def \
 	  --top-feed signoff/qau_top_feed.toml --slice-feed signoff/qau_slice_feed.toml \
-	  --top-run $(IR_TOP_RUN) --slice-power-run $(BUILD)/signoff/slice_full \
+	  --top-run $(IR_TOP_RUN) --slice-power-run $(IR_SLICE_POWER_RUN) \
 	  $(foreach run,$(IR_SLICE_RUNS),--slice $(run)) \
 	  --top-limits signoff/qau_top.limits.toml --slice-limits signoff/qau_slice.limits.toml
