@@ -834,3 +834,75 @@ whose other paths were also padded to 10 ps on extracted routes (F10) cost 740
 more repair buffers. The slice's inputs are now padded 32 ps for hold instead
 of 25 (F11), and the views carry that to the top. The top (T16) reports setup
 +19.3 ps and hold +7.2 ps, with the slice at +52.6 ps and +6.4 ps.
+
+
+ECO revisions
+-------------
+
+Both ECOs run as scripts on the routed slice (``make eco1``, ``make eco2``).
+ECO 1 starts from the base's routed slice and ECO 2 from ECO 1's. The top
+keeps the base's netlist, placement and routing, and only its GDS is merged
+again with the revision's slice. Each script adds its cells beside their
+fan-in, legalizes them with every other cell locked and routes the changed
+nets incrementally. Sign-off ran in parts on each revision (E1, E2).
+
+ECO 1 rounds the decay of the averaged rate half up. The synthesized
+subtraction has no carry-in net, so the script names the nets of the update
+stage by simulating its cone against the model, and rebuilds bit 0 as a full
+subtractor whose borrow takes the rounding bit. It added nine cells, and
+the update loop from ``state_u`` back to its avg bits lost 19 ps at the slow
+corner, by the layout tool's own extraction::
+
+    eco: update loop before, slow setup 58.95
+    eco: update loop after, slow setup 39.96
+
+ECO 2 adds ``violation_flag`` and ``e_flag`` on existing clock leaves, with
+four logic cells. The flops join scan chains 0 and 1, which now hold 533
+flops each and come out inverted. The timing repair of the current base had
+put an inverter pair between the OR2 of ``!al_next`` and its load, so the
+script now follows signals past buffers and inverter pairs. Its first
+layout put ``flag_set`` 10 um from the ``st_late`` register, whose QN also
+drives the ``st_late`` port. The slice's view then gave that port 29 ps more
+clock-to-output, and the top missed setup by 1.1 ps::
+
+    fail setup/func/SS: -0.001071 ns (at least 0), g_slice[5].u_slice/st_late
+      to g_counters[5].u_counters.event_late$_DFF_P_/D
+
+``flag_set`` now stands beside the register, and the arc grew by 9.9 ps
+(316.4 to 326.3 ps at the smallest load, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO 1
+     - ECO 2
+   * - cells added, moved, resized (frozen check)
+     - -
+     - 9, 0, 0
+     - 6, 0, 0
+   * - nets rerouted
+     - -
+     - 31
+     - 19
+   * - router markers after the ECO's detailed route
+     - 0
+     - 0
+     - 0
+   * - slice setup at SS and hold at FF, sign-off (ps)
+     - +53.7, +7.7 (F5)
+     - +44.2, +6.4
+     - +44.3, +6.6
+   * - update loop at SS, layout tool's extraction (ps)
+     - +59.0
+     - +40.0
+     - -
+   * - ``st_late`` clock-to-output in the SS view (ps)
+     - 316.4
+     - 316.4
+     - 326.3
+   * - equivalence with the patched RTL
+     - exit 0
+     - exit 0, 4 s
+     - exit 0, 5 s
