@@ -71,7 +71,8 @@ define write_view
 	  || { tail -30 $(BUILD)/$(1)/views/$(2).log; exit 1; }
 endef
 
-# simulation runs, equivalence and the ECO revisions
+# simulation runs, equivalence, the ECO revisions and the top's views
 include tools/checks.mk
 include tools/eqcheck.mk
 include tools/eco.mk
+include tools/handoff.mk
