@@ -70,6 +70,12 @@ MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
 GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl tools/layout_hooks.tcl
 
+# Top views for the hand-off. Their timing views are those of the functional
+# mode, and shift is timed flat from the netlists, parasitics and shift
+# constraints.
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_SDC := qau_top_func.sdc
+
 # Project checks and the ECO revisions' sources first, since the tools' own
 # rules build on them
 .DEFAULT_GOAL := all
@@ -93,7 +99,7 @@ route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/final.png
 slice: final-slice views-slice
 
-.PHONY: views-slice synth-top floorplan-top pdn-top place-top cts-top route-top final-top top
+.PHONY: views-slice synth-top floorplan-top pdn-top place-top cts-top route-top final-top top views-top
 
 views-slice: $(SLICE_VIEWS)/qau_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/qau_slice_$(corner).lib)
 synth-top: $(TOP)/synth.v
@@ -104,6 +110,7 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds $(TOP)/final.png
 top: final-top
+views-top: $(TOP_VIEWS)/qau_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/qau_top_$(corner).lib)
 
 # Testbench vectors from the reference model. The slice's writer also takes
 # the cases of tests/gen_slice_cases.py.
@@ -197,3 +204,4 @@ FORCE:
 
 include ci.mk
 include signoff.mk
+include handoff.mk
