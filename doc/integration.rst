@@ -6,34 +6,131 @@ slices and the south strip. It routes on M1 to M7, and the SoC may route over
 it from M8 up. Its function and ports are given in the interface
 specification, and its design in the specification.
 
-Hand-off views
---------------
+Revisions
+---------
 
-The Makefile builds all views from the checkout.
+We deliver three revisions of the block. The base is the frozen design, and
+the two ECO revisions were made on its routed database after netlist freeze.
+Pins, outline, SRAM macros, clock tree and every cell and wire of the top are
+the same in all three, so one floorplan of the SoC serves them all. The ECOs
+change only cells inside the slices.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the top with the slices and macros merged in
-   * - LEF
-     - the abstract, with the signal pins on the west and east edges, the M7
-       supply straps as supply pins and obstructions up to M7
-   * - Liberty
-     - one view per corner, SS (0.63 V, 100 C) and FF, with the insertion
-       delay of core_clk and tmg_clk to the port registers
-   * - netlist
-     - the top and slice netlists, with the SRAM macros as instances
-   * - SPEF
-     - the parasitics of each level, for timing the unit flat in the SoC
-   * - SDC
-     - one per mode, func and shift
+   * - revision
+     - change
+     - what the SoC sees
+   * - base
+     - the design as frozen
+     - the interface specification as written
+   * - eco1
+     - the decay of the averaged rate rounds half up instead of truncating
+       (``eco/eco1.patch``)
+     - no change of pins or constraints. The rounding cells sit on the
+       update loop inside the slice, which no port arc crosses, so the port
+       arcs of the slice's views move by less than 0.1 ps. Only the minimum
+       period of core_clk in the slice's SS view grows, by 13.5 ps to
+       876 ps.
+   * - eco2
+     - eco1 and a sticky delay-budget violation flag in each slice
+       (``eco/eco2.patch``)
+     - bit 0 of every QOS_RSP record carries the flag of its slice and now
+       switches. The ``st_late`` clock-to-output of the slice grows by
+       9.9 ps in the SS view.
 
-The timing inside the unit rests on the typical-only views of the SRAM
-macros, with a 10% derate. The Liberty figures that include macro paths are
-therefore estimates.
+ECO 1 makes the slot decay of a channel's averaged rate one larger whenever
+the bit below the averaging shift is set. For example, an average of 6 at a
+shift of 2 now decays by 2 to 4, and an average of 5 decays by 1 to 4. The
+weights that the allocation engine receives follow from it, but no record
+format or latency changes.
+
+ECO 2 sets the flag of a slice on every ACK or TENT whose head-of-line delay
+exceeds a non-zero budget (the records that the slice reports with
+``st_late``), and a QOS_RD on any channel returns and clears it. In base and eco1,
+al_data[0] is zero in both output records. The slice's sign-off therefore
+lists it as a constant output, and the top's constraints hold the slice pin
+``g_slice*/al_data[0]`` at 0 by case analysis, so alK_data[0] has no arc in
+the top's timing view. In eco2 bit 0 is timed. Its own constraints
+(``build/eco2/src/constraints/qau_top_slices.sdc``) leave al_data[0] out of
+the case analysis, and its sign-off configuration no longer lists it as
+constant. An SoC that treated alK_data[0] as a constant for the earlier
+revisions must time it for eco2. Bits 3:1 of QOS_RSP, bits 13:0 of ALLOC and
+bit 78 of both stay zero in every revision.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of every revision from the checkout. It
+builds the base and both ECO revisions first where they are not yet built,
+then writes the top's abstract and timing views and gathers everything into
+``build/handoff/REVISION/LEVEL/``, with REVISION one of base, eco1 and eco2,
+and LEVEL one of qau_slice and qau_top. Each folder holds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``final.odb``
+     - database of the final layout stage
+   * - ``LEVEL.gds``
+     - the layout with the kit's cells, at the top with the slices merged
+       in. The SRAM macros have no layout in the kit and stay empty cells.
+   * - ``LEVEL.lef``
+     - the abstract, with the signal pins on the west and east edges, the
+       supply pins, and every routing layer up to the level's top layer
+       blocked
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session of its own
+   * - ``LEVEL.v``
+     - the final netlist without fill and tap cells, with the SRAM macros
+       and, at the top, the slices as instances
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the final layout, for timing the unit flat in the SoC
+   * - ``constraints/``
+     - the SDC of each mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``) with
+       the files that they source
+   * - ``signoff/``
+     - ``report.json`` and the log of each sign-off run of the level, and
+       the logs of the project's own sign-off scripts
+   * - ``README.txt``
+     - the same list, with the notes below that apply to the folder
+   * - ``MISSING.txt``
+     - the sign-off reports that were not found
+
+The kit's extraction rules hold one RC corner, and sign-off uses it at SS, TT
+and FF. The three SPEF files of a folder are therefore copies of the one
+extraction that the final stage writes, under each corner's name.
+
+The top of an ECO revision keeps the base's layout, so its ``final.odb``,
+netlist and SPEF are those of the base top. Its GDS is merged with the
+revision's slice, and its abstract and timing views are written with the
+revision's slice views and the revision's own constraints. The SDC of an ECO
+revision comes from its patched copy of the sources in
+``build/REVISION/src/constraints``.
+
+The slice's timing views are written from the layout tool's extraction, and
+the top's from the final SPEF, which comes from the extractor that sign-off
+uses. Both leave out the driving cell of the constraints, because the model
+would otherwise count it into every arc. The slice's views are written from
+the flow's constraints, in which scan_en is free. The top's are those of the
+functional mode, with scan_en and test_mode held low, so those two pins have
+no arcs. Scan shift is timed flat, from the netlists, the SPEF and the shift
+constraints of both levels. The SDC files source the sign-off command's SDC
+procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival from which
+the port budgets count. An SoC flow without that command must give
+``at_mean_arrival`` its own definition.
+
+``make handoff`` copies the sign-off reports of the last ``make signoff``
+(``build/signoff/`` for the base, ``build/signoff/REVISION/`` for the ECO
+revisions). A report that is not there is listed in the folder's
+``MISSING.txt``, and the target fails once everything else is gathered. A
+folder without ``MISSING.txt`` holds every report that the level needs. These
+are the whole run, for the slice also the eight bank runs of power and IR
+drop, and the logs of the project's scripts, of which those that read both
+levels go with the top.
 
 Pins and edges
 --------------
@@ -49,10 +146,10 @@ on the east edge, the gcfg responses at the strip.
 Clocks and port budgets
 -----------------------
 
-core_clk runs at 909 ps, and tmg_clk at 4.069 ns from the radio timing unit,
-asynchronous to it. In scan shift both run at 10 ns. The budgets count from
-the mean arrival of core_clk at the port registers, which the Liberty view
-gives as insertion delay.
+core_clk runs at 909 ps (1.1 GHz), and tmg_clk at 4.069 ns (245.76 MHz) from
+the radio timing unit, asynchronous to it. In scan shift both run at 10 ns.
+The budgets count from the mean arrival of core_clk at the port registers,
+which the timing view gives as the insertion delay of the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -66,27 +163,59 @@ gives as insertion delay.
    * - alK, gcfg_rvalid, gcfg_rdata
      - func
      - output delay 410 ps at most, 0 at least
+   * - tmg_slot
+     - func
+     - input delay 360 ps at most, 0 at least, against tmg_clk
    * - all ports
      - shift
      - 30% of the period, input and output
 
 The aggregator must abut the west edge, and the allocation engine may sit
 across one channel to the east. test_mode must be held low in functional
-operation.
+operation, and scan_en too.
 
-Power feed
-----------
+Sign-off timing is at SS for setup and at SS and FF for hold, with 5% OCV and
+a 10% derate on the SRAM macros, whose views are typical only. The figures
+below are the last recorded run of each level and revision
+(``runs/README.rst``).
 
-The M7 straps of the top are fed at their crossings with the M8 straps of the
-SoC. The pitch of those crossings is a parameter of the power grid of the
-top, to be given by the floorplan of the SoC. Our IR figures assume feed
-points at those crossings at a pitch of 30 um. This is an assumption until
-the SoC floorplan gives the pitch, and a wider pitch needs a new IR run.
+.. list-table::
+   :header-rows: 1
 
-The static drop inside the unit is limited to 2.5% per rail, shared as 1.5%
-in the slices and 1.0% at the top. The drop of the SoC grid above the feed
-points is not part of it. The SRAM power behind these figures rests on the
-typical-only views and is an estimate.
+   * - level
+     - revision
+     - setup at SS
+     - hold at FF
+     - run
+   * - slice
+     - base
+     - +53.5 ps
+     - +6.4 ps
+     - F12
+   * - top
+     - base
+     - +19.4 ps
+     - +7.2 ps
+     - T17, in parts
+   * - slice
+     - eco1
+     - +44.2 ps
+     - +6.4 ps
+     - E1, in parts
+   * - slice
+     - eco2
+     - +44.3 ps
+     - +6.6 ps
+     - E2, in parts
+   * - top
+     - eco1, eco2
+     - top setup, see ``runs/README.rst``
+     - top hold, see ``runs/README.rst``
+     - E1, E2
+
+Flat timing across both levels read setup +17.8 ps and hold +6.1 ps on the
+layouts of T11, with every port register within 15.8 ps of the strip's mean
+arrival against a limit of 45 ps.
 
 Reset sequencing
 ----------------
@@ -103,7 +232,8 @@ order and may overlap.
      - clears
    * - core_rst_n
      - 272 core_clk cycles, with core_clk running
-     - the slices and their memories, the counters and the boost curve
+     - the slices and their memories, the counters, the boost curve and, in
+       eco2, the violation flags
    * - tmg_rst_n
      - 8 tmg_clk cycles, with both clocks running
      - the slot-strobe logic on tmg_clk
@@ -115,10 +245,76 @@ which a transfer is accepted is given in the interface specification
 lost, never twice. After a core reset the boost curve is zero and must be
 written again.
 
-Sign-off status
----------------
+Power and IR drop
+-----------------
 
-The full sign-off of each level passes (runs F5 and T11 in runs/), and the
-static IR runs with one bank and one QoS macro of each slice clocked in every
-cycle stay within the shares of both levels (run B3). The results and what is still
-open are in runs/ and in the table of the README.
+The M7 straps of the top are fed at their crossings with the M8 straps of the
+SoC. The pitch of those crossings is a parameter of the power grid of the
+top, to be given by the floorplan of the SoC. Our IR figures assume feed
+points at those crossings at a pitch of 30 um, and a wider pitch needs a new
+IR run.
+
+The static drop inside the unit is limited to 2.5% per rail, shared as 1.5%
+in the slices and 1.0% at the top. The drop of the SoC grid above the feed
+points is not part of it. The SRAM power behind every figure below rests on
+the typical-only views of the macros, so the power and IR figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power of one slice, workload
+     - 25.9 mW
+     - F5
+   * - power of the unit, workload
+     - 213.1 mW
+     - T11
+   * - IR drop in the slice, workload
+     - 0.41%
+     - B3
+   * - IR drop in the slice, one bank accessed in every cycle
+     - 1.12% (bank 7)
+     - B3
+   * - IR drop at the top, sign-off
+     - 0.92%
+     - T11
+   * - IR drop on the top's M7 straps, one bank in every slice
+     - 0.97%
+     - B3, ``make ir-straps``
+   * - IR drop of both levels
+     - 2.04% with sign-off's top figure, 1.76% with the straps' figure
+     - T11, B3, ``make ir-sum``
+   * - power and IR drop of the ECO revisions
+     - see ``runs/README.rst``
+     - E1, E2
+
+Open items
+----------
+
+The following items are open at this hand-off. Each names its figure and
+where it is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - one whole ``make signoff`` on the final layouts of all three
+       revisions, which the hand-off folders then gather
+     - sign-off verdict of each level and revision, see
+       ``runs/README.rst``
+   * - the full sign-off of the ECO revisions at both levels, which ran in
+       parts (E1, E2)
+     - setup, hold, power and IR drop of each revision's top, see
+       ``runs/README.rst``
+   * - the pitch of the SoC's M8 straps over the unit, assumed 30 um
+     - IR drop at the top with the real pitch, see ``runs/README.rst``
+   * - SRAM macro views at SS and FF, in place of the typical-only views
+     - power, IR drop and the timing of macro paths, see
+       ``runs/README.rst``
+   * - the top's timing views against flat timing of both levels
+     - difference of port slack between the view and flat timing, see
+       ``runs/README.rst``
