@@ -259,10 +259,181 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 4,653
      - `Top power grid`_
+   * - F6
+     - slice
+     - shared ties placed after global placement
+     - +32.2 (flow)
+     - 0
+     - +9.3 (flow)
+     - -
+     - 0
+     - -
+     - `Shared tie cells`_
+   * - F7
+     - slice
+     - shared ties left to the placer
+     - +45.0 (flow)
+     - 0
+     - +6.6 (flow)
+     - -
+     - 0
+     - -
+     - `Shared tie cells`_
+   * - F8
+     - slice
+     - shared ties fixed in the pin-channel mouths
+     - +27.1 (flow)
+     - 0
+     - +8.4 (flow)
+     - -
+     - 0
+     - -
+     - `Shared tie cells`_
+   * - F9
+     - slice
+     - shared ties fixed beside the mouths
+     - +45.5 (flow)
+     - 0
+     - +7.4 (flow)
+     - -
+     - 0
+     - -
+     - `Shared tie cells`_
+   * - X1
+     - top
+     - T11's layout timed on both extractions
+     - +14.1 and +23.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Extraction against sign-off's`_
+   * - T12
+     - top
+     - detailed route, GDS, final SPEF from sign-off's extractor
+     - +14.4 (flow), +14.5
+     - 0
+     - +4.6 (flow), +4.3
+     - 0
+     - 0
+     - -
+     - `Extraction against sign-off's`_
+   * - F10
+     - slice
+     - hold padded to 10 ps on extracted routes
+     - +52.0 (flow)
+     - 0
+     - +12.8 (flow)
+     - -
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - T13
+     - top
+     - hold margin 10 ps on routes
+     - -36.5 (flow)
+     - -
+     - +4.3 (flow)
+     - 0
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - T14
+     - top
+     - request ports padded 10 ps for hold
+     - -52.0 (flow)
+     - -
+     - +7.2 (flow)
+     - 0
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - T15
+     - top
+     - request ports padded 5 ps for hold
+     - -44.4 (flow)
+     - -
+     - +3.8 (flow)
+     - 0
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - F11
+     - slice
+     - slice inputs padded 32 ps for hold
+     - +52.6 (flow)
+     - 0
+     - +6.4 (flow)
+     - -
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - T16
+     - top
+     - detailed route, GDS, on F11's views
+     - +19.3 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - 0
+     - -
+     - `Hold after the extraction change`_
+   * - F12
+     - slice
+     - sign-off, recorded
+     - +53.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,609
+     - `Shared tie cells`_
+   * - T17
+     - top
+     - sign-off in parts, recorded
+     - +19.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,744
+     - `Hold after the extraction change`_
+   * - E1
+     - slice
+     - ECO 1 on the routed base slice, sign-off partial
+     - +44.2
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 1,610
+     - `ECO revisions`_
+   * - E2
+     - slice
+     - ECO 2 on the routed ECO 1 slice, sign-off partial
+     - +44.3
+     - 0
+     - +6.6
+     - -
+     - 0
+     - 1,611
+     - `ECO revisions`_
+   * - M1
+     - slice and top
+     - whole make signoff from a clean checkout of 74868c6
+     - +53.5, +19.4
+     - 0
+     - +6.4, +7.2
+     - 0
+     - 0
+     - 1,609, 4,744
+     - `Whole sign-off`_
 
-Pictures: ``qau_slice_place.png`` (run P1), ``qau_slice_final.png`` (run F4),
-``qau_top_place.png`` (run T1) and ``qau_top_final.png`` (run T11). Short
-excerpts of the recorded sign-off runs are in ``excerpts/``.
+Pictures: ``qau_slice_place.png``, ``qau_slice_final.png``,
+``qau_top_place.png`` and ``qau_top_final.png`` (the layouts of run M1), and
+``qau_slice_eco2_final.png`` (the slice of revision eco2). Short excerpts of
+the recorded sign-off runs are in ``excerpts/``.
 
 
 Synthesis
@@ -891,7 +1062,7 @@ clock-to-output, and the top missed setup by 1.1 ps::
      - 0
      - 0
    * - slice setup at SS and hold at FF, sign-off (ps)
-     - +53.7, +7.7 (F5)
+     - +53.5, +6.4 (M1)
      - +44.2, +6.4
      - +44.3, +6.6
    * - update loop at SS, layout tool's extraction (ps)
@@ -906,3 +1077,91 @@ clock-to-output, and the top missed setup by 1.1 ps::
      - exit 0
      - exit 0, 4 s
      - exit 0, 5 s
+
+The directed tests of each ECO were written from the changed specification
+and run once on the RTL that they must fail on, with the revision's vectors
+and bench (two-state random start, the simulator)::
+
+    eco1_rounding, base RTL:   MISMATCH edge 550 alloc.best_weight: expected 0x3fe, got 0x3fb
+                               BENCH FAIL: 112 mismatches, 0 failed checks
+    eco1_rounding, eco1 RTL:   BENCH PASS
+    eco2_flag (slice), base:   MISMATCH edge 329 qos_rsp.flag: expected 0x1, got 0x0
+                               BENCH FAIL: 49 mismatches, 49 failed checks
+    eco2_flag (slice), eco2:   BENCH PASS
+    eco2_flag (top), base:     MISMATCH edge 308 al1 qos_rsp.flag: expected 0x1, got 0x0
+                               BENCH FAIL: 169 mismatches, 0 failed checks
+    eco2_flag (top), eco2:     BENCH PASS
+
+eco1 RTL fails eco2_flag the same way as the base. Mutants and coverage on
+eco2's RTL: slice 100% of mutants (95% of control mutants, the base's known
+survivor), 100% of lines and branches; top 90% (100% of control), with the
+three survivors that the test plan already lists.
+
+One expectation does not hold. A channel that is acked the same small amount
+in every slot settles, with rounding half up, 2^(s-1) below its true rate
+when its average rises (32,760 in place of 32,768 at s = 4), and within
+2^(s-1) of it when it falls. Truncation settled exactly at the true rate from
+below and up to 2^s - 1 above it from above, so the base's bias on such a
+channel was upward. The test checks the value that the changed specification
+gives, and the interface specification states where such a channel settles.
+Whether rounding half up is the change that the operator's simulation asks
+for is open.
+
+Whole sign-off
+--------------
+
+Run M1 is one whole ``make signoff`` from a clean checkout of commit
+``74868c6`` with an empty ``build/``, on eight threads. It rebuilt both levels
+to GDS and ran the slice's sign-off, its eight bank runs, the top's sign-off
+and every one of the project's scripts, in 66 minutes, and every line of its
+summary passed (``excerpts/qau_slice_M1.txt``, ``qau_top_M1.txt``,
+``own_checks_M1.txt``)::
+
+    PASS  slice_full: SIGNOFF PASS qau_slice: 29 passed
+    PASS  slice_bank0 .. slice_bank7: power and ir passed
+    PASS  top_full: SIGNOFF PASS qau_top: 30 passed
+    PASS  scan-sim-slice, scan-sim-top, vt-mix-slice, vt-mix-top, fourstate,
+          flat-timing, ir-sum, ir-straps
+
+Its figures equal those of F12 and T17, whose layouts it rebuilt bit for bit,
+and its record check passed against ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - setup at SS, hold at FF
+     - +53.5 ps, +6.4 ps
+     - +19.4 ps, +7.2 ps
+   * - port register skew, clock slew
+     - 5.2 ps, 25.1 ps
+     - 5.9 ps, 34.9 ps
+   * - static IR drop
+     - 0.43% workload, 1.11% worst bank (bank 7)
+     - 0.93%
+   * - power (estimate)
+     - 26.1 mW
+     - 215.0 mW, each slice at its own run's power
+   * - synthesized and placed cells
+     - 7,804 and 10,667, 93 of them ties
+     - 19,945 and 30,338
+   * - router and deck violations
+     - 0, 0
+     - 0, 0
+   * - mutants (control), lines, branches
+     - 100% (95%), 100%, 100%
+     - 90% (100%), 99.6%, 97.2%
+
+The project's scripts on the same layouts: flat timing in both modes at both
+corners, setup +26.1 ps and hold +6.4 ps at FF, above the 5 ps floor, with
+the port registers within 20.4 ps of the strip's mean; IR sum 2.04%; strap
+check 0.97% on the top's straps and 1.76% summed; SLVT 10.1% of the slice's
+and 6.9% of the top's placed cells.
+
+The hold floor of flat timing is new. Run on the same sign-off runs with a
+floor of 50 ps, the script failed in every session, as it should::
+
+    FAIL func_fast: hold worst slack 6.4 ps, under the 50 ps kept for the blocks
+    FLAT TIMING FAIL
