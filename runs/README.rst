@@ -429,6 +429,66 @@ otherwise. A dash means the stage does not give the figure.
      - 0
      - 1,609, 4,744
      - `Whole sign-off`_
+   * - E3
+     - slice
+     - eco1 sign-off, whole, recorded
+     - +44.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,610
+     - `ECO revisions`_
+   * - E4
+     - slice
+     - eco2 sign-off, whole, recorded
+     - +44.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 1,611
+     - `ECO revisions`_
+   * - E5
+     - top
+     - eco1 sign-off, whole, recorded
+     - +19.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,744
+     - `ECO revisions`_
+   * - E6
+     - top
+     - eco2 sign-off, whole, recorded
+     - +18.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,744
+     - `ECO revisions`_
+   * - E7
+     - slice and top
+     - eco1 bank IR runs and the project's scripts
+     - -
+     - -
+     - +6.4 flat
+     - -
+     - -
+     - -
+     - `ECO revisions`_
+   * - E8
+     - slice and top
+     - eco2 bank IR runs and the project's scripts
+     - -
+     - -
+     - +6.6 flat
+     - -
+     - -
+     - -
+     - `ECO revisions`_
 
 Pictures: ``qau_slice_place.png``, ``qau_slice_final.png``,
 ``qau_top_place.png`` and ``qau_top_final.png`` (the layouts of run M1), and
@@ -1069,6 +1129,11 @@ clock-to-output, and the top missed setup by 1.1 ps::
      - +59.0
      - +40.0
      - -
+   * - update loop at SS on sign-off's extraction, state_u to state_u and
+       bypass_o to state_u (ps)
+     - +67.7, +54.7
+     - +53.7, +43.6
+     - -
    * - ``st_late`` clock-to-output in the SS view (ps)
      - 316.4
      - 316.4
@@ -1077,6 +1142,31 @@ clock-to-output, and the top missed setup by 1.1 ps::
      - exit 0
      - exit 0, 4 s
      - exit 0, 5 s
+
+Each revision was then signed off whole, in the order and with the settings
+of ``make signoff``, on the layouts of commit ``a7a0b52``: the slice
+(recorded, E3 and E4), its eight bank IR runs, the top (recorded, E5 and E6)
+and the project's scripts (E7 and E8). Every run gave SIGNOFF PASS, every
+bank run passed power and IR drop, and every script passed::
+
+    PASS  eco1/slice_full: SIGNOFF PASS qau_slice-eco1: 29 passed
+    PASS  eco2/slice_full: SIGNOFF PASS qau_slice-eco2: 29 passed
+    PASS  eco1/top_full: SIGNOFF PASS qau_top-eco1: 30 passed
+    PASS  eco2/top_full: SIGNOFF PASS qau_top-eco2: 30 passed
+
+The slice's frozen check counted 9 cells added and 0 moved in eco1 and 6 and 0
+in eco2, against 150 and 400, and passed eco2's clock tree with its two new
+flops listed. At the top it found no change of ports, netlist or clock tree.
+The top's figures moved by less than 1 ps, except setup in eco2, which the
+longer st_late arc took from +19.4 to +18.5 ps. IR drop, port skew and clock
+slew equal the base's. In the scripts, flat timing read setup +26.1 ps and
+hold +6.4 ps at FF in eco1 and +26.2 ps and +6.6 ps in eco2, the IR sum 2.04% in both,
+and the strap check 0.97% and 1.76% in both. The scan shift simulation passed
+through every chain of each revision, and the four-state run passed on each
+revision's RTL.
+
+Not run on the revisions: ``signoff run --release``, and ``make signoff`` over
+the three revisions in one go.
 
 The directed tests of each ECO were written from the changed specification
 and run once on the RTL that they must fail on, with the revision's vectors

@@ -13,6 +13,34 @@ qau_slice,setup_slack_ns,0.053494
 qau_slice,synth_cells,7804
 qau_slice,timed_endpoints,11776
 qau_slice,wire_length_um,153125
+qau_slice-eco1,bench_latency_cycles,10
+qau_slice-eco1,bench_round_cycles,1034
+qau_slice-eco1,cell_area_um2,1609.89
+qau_slice-eco1,core_area_um2,20612.6
+qau_slice-eco1,die_area_um2,21275.1
+qau_slice-eco1,excepted_endpoints,0
+qau_slice-eco1,exceptions,2
+qau_slice-eco1,hold_slack_ns,0.006428
+qau_slice-eco1,period_ns,0.909
+qau_slice-eco1,power_mw,26.0589
+qau_slice-eco1,setup_slack_ns,0.04417
+qau_slice-eco1,synth_cells,7874
+qau_slice-eco1,timed_endpoints,11776
+qau_slice-eco1,wire_length_um,153244
+qau_slice-eco2,bench_latency_cycles,10
+qau_slice-eco2,bench_round_cycles,1034
+qau_slice-eco2,cell_area_um2,1611.05
+qau_slice-eco2,core_area_um2,20612.6
+qau_slice-eco2,die_area_um2,21275.1
+qau_slice-eco2,excepted_endpoints,0
+qau_slice-eco2,exceptions,2
+qau_slice-eco2,hold_slack_ns,0.006582
+qau_slice-eco2,period_ns,0.909
+qau_slice-eco2,power_mw,26.0628
+qau_slice-eco2,setup_slack_ns,0.044296
+qau_slice-eco2,synth_cells,7820
+qau_slice-eco2,timed_endpoints,11786
+qau_slice-eco2,wire_length_um,153411
 qau_top,bench_latency_cycles,10
 qau_top,bench_round_cycles,1034
 qau_top,cell_area_um2,4743.56
@@ -28,3 +56,33 @@ qau_top,setup_slack_ns,0.019412
 qau_top,synth_cells,19945
 qau_top,timed_endpoints,26216
 qau_top,wire_length_um,327531
+qau_top-eco1,bench_latency_cycles,10
+qau_top-eco1,bench_round_cycles,1034
+qau_top-eco1,cell_area_um2,4743.56
+qau_top-eco1,core_area_um2,193697
+qau_top-eco1,die_area_um2,198615
+qau_top-eco1,excepted_endpoints,40
+qau_top-eco1,exceptions,11
+qau_top-eco1,hold_slack_ns,0.007211
+qau_top-eco1,max_delays_ns,0.909
+qau_top-eco1,period_ns,0.909
+qau_top-eco1,power_mw,215.056
+qau_top-eco1,setup_slack_ns,0.019411
+qau_top-eco1,synth_cells,19945
+qau_top-eco1,timed_endpoints,26216
+qau_top-eco1,wire_length_um,327531
+qau_top-eco2,bench_latency_cycles,10
+qau_top-eco2,bench_round_cycles,1034
+qau_top-eco2,cell_area_um2,4743.56
+qau_top-eco2,core_area_um2,193697
+qau_top-eco2,die_area_um2,198615
+qau_top-eco2,excepted_endpoints,40
+qau_top-eco2,exceptions,11
+qau_top-eco2,hold_slack_ns,0.007211
+qau_top-eco2,max_delays_ns,0.909
+qau_top-eco2,period_ns,0.909
+qau_top-eco2,power_mw,215.088
+qau_top-eco2,setup_slack_ns,0.018547
+qau_top-eco2,synth_cells,19945
+qau_top-eco2,timed_endpoints,26232
+qau_top-eco2,wire_length_um,327531
