@@ -175,8 +175,8 @@ across one channel to the east. test_mode must be held low in functional
 operation, and scan_en too.
 
 Sign-off timing is at SS for setup and at SS and FF for hold, with 5% OCV and
-a 10% derate on the SRAM macros, whose views are typical only. The figures
-below are the last recorded run of each level and revision
+a 10% derate on the SRAM macros, whose views are typical only. Each figure
+below comes from the whole sign-off of its level and revision
 (``runs/README.rst``).
 
 .. list-table::
@@ -191,31 +191,36 @@ below are the last recorded run of each level and revision
      - base
      - +53.5 ps
      - +6.4 ps
-     - F12
+     - M1
    * - top
      - base
      - +19.4 ps
      - +7.2 ps
-     - T17, in parts
+     - M1
    * - slice
      - eco1
      - +44.2 ps
      - +6.4 ps
-     - E1, in parts
+     - E3
    * - slice
      - eco2
      - +44.3 ps
      - +6.6 ps
-     - E2, in parts
+     - E4
    * - top
-     - eco1, eco2
-     - top setup, see ``runs/README.rst``
-     - top hold, see ``runs/README.rst``
-     - E1, E2
+     - eco1
+     - +19.4 ps
+     - +7.2 ps
+     - E5
+   * - top
+     - eco2
+     - +18.5 ps
+     - +7.2 ps
+     - E6
 
-Flat timing across both levels read setup +17.8 ps and hold +6.1 ps on the
-layouts of T11, with every port register within 15.8 ps of the strip's mean
-arrival against a limit of 45 ps.
+Flat timing across both levels read setup +26.1 ps and hold +6.4 ps at FF on
+the base layouts of M1 (+26.2 ps and +6.6 ps for eco2), with every port
+register within 20.4 ps of the strip's mean arrival against a limit of 45 ps.
 
 Reset sequencing
 ----------------
@@ -267,29 +272,29 @@ estimates.
      - value
      - run
    * - power of one slice, workload
-     - 25.9 mW
-     - F5
+     - 26.1 mW
+     - M1
    * - power of the unit, workload
-     - 213.1 mW
-     - T11
+     - 215.0 mW
+     - M1
    * - IR drop in the slice, workload
-     - 0.41%
-     - B3
+     - 0.43%
+     - M1
    * - IR drop in the slice, one bank accessed in every cycle
-     - 1.12% (bank 7)
-     - B3
+     - 1.11% (bank 7)
+     - M1
    * - IR drop at the top, sign-off
-     - 0.92%
-     - T11
+     - 0.93%
+     - M1
    * - IR drop on the top's M7 straps, one bank in every slice
      - 0.97%
-     - B3, ``make ir-straps``
+     - M1, ``make ir-straps``
    * - IR drop of both levels
      - 2.04% with sign-off's top figure, 1.76% with the straps' figure
-     - T11, B3, ``make ir-sum``
-   * - power and IR drop of the ECO revisions
-     - see ``runs/README.rst``
-     - E1, E2
+     - M1, ``make ir-sum``
+
+The ECO revisions change these figures by less than 0.1 mW and 0.001 points
+(runs E3 to E8).
 
 Open items
 ----------
@@ -302,14 +307,12 @@ where it is recorded.
 
    * - item
      - figure
-   * - one whole ``make signoff`` on the final layouts of all three
-       revisions, which the hand-off folders then gather
-     - sign-off verdict of each level and revision, see
-       ``runs/README.rst``
-   * - the full sign-off of the ECO revisions at both levels, which ran in
-       parts (E1, E2)
-     - setup, hold, power and IR drop of each revision's top, see
-       ``runs/README.rst``
+   * - ``signoff run --release`` on each level and revision, which release
+       1.0 needs
+     - not run, see ``runs/README.rst``
+   * - one ``make signoff`` over the three revisions together; the base ran
+       whole (M1) and each revision's runs were made one by one (E3 to E8)
+     - sign-off verdict of each level and revision, all SIGNOFF PASS so far
    * - the pitch of the SoC's M8 straps over the unit, assumed 30 um
      - IR drop at the top with the real pitch, see ``runs/README.rst``
    * - SRAM macro views at SS and FF, in place of the typical-only views
