@@ -1255,3 +1255,15 @@ floor of 50 ps, the script failed in every session, as it should::
 
     FAIL func_fast: hold worst slack 6.4 ps, under the 50 ps kept for the blocks
     FLAT TIMING FAIL
+
+
+Hand-off
+--------
+
+With the reports of M1 and of E3 to E8 in ``build/signoff/``, ``make handoff``
+built the views of the three revisions at both levels and gathered every
+report in 49 s (2.0 GB in ``build/handoff/``), and it ended with ``hand-off
+complete``. The base's reports were copied in from M1's clean checkout, since
+that run had its own ``build/``. A run with no reports fails at its end and
+lists them in ``MISSING.txt``, as it did once before any sign-off had run.
+Nothing of the hand-off is committed.
