@@ -489,6 +489,16 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - -
      - `ECO revisions`_
+   * - R1
+     - slice and top
+     - sign-off with --release, each revision
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release runs`_
 
 Pictures: ``qau_slice_place.png``, ``qau_slice_final.png``,
 ``qau_top_place.png`` and ``qau_top_final.png`` (the layouts of run M1), and
@@ -1165,8 +1175,8 @@ and the strap check 0.97% and 1.76% in both. The scan shift simulation passed
 through every chain of each revision, and the four-state run passed on each
 revision's RTL.
 
-Not run on the revisions: ``signoff run --release``, and ``make signoff`` over
-the three revisions in one go.
+Not run on the revisions: ``make signoff`` over the three revisions in one
+go. The release runs are in `Release runs`_.
 
 The directed tests of each ECO were written from the changed specification
 and run once on the RTL that they must fail on, with the revision's vectors
@@ -1267,3 +1277,18 @@ complete``. The base's reports were copied in from M1's clean checkout, since
 that run had its own ``build/``. A run with no reports fails at its end and
 lists them in ``MISSING.txt``, as it did once before any sign-off had run.
 Nothing of the hand-off is committed.
+
+
+Release runs
+------------
+
+Run R1 is ``signoff run --release``, the release bars with nothing left
+open, on the layouts of commit ``a7a0b52``, one level at a time::
+
+    qau_slice        SIGNOFF PASS qau_slice: 29 passed
+    qau_slice-eco1   SIGNOFF PASS qau_slice-eco1: 30 passed
+    qau_slice-eco2   SIGNOFF PASS qau_slice-eco2: 30 passed
+    qau_top          SIGNOFF PASS qau_top: 30 passed
+    qau_top-eco1     SIGNOFF PASS qau_top-eco1: 31 passed
+Each takes about as long as a whole run, 6 minutes for a slice and 30 for
+the top. The top of eco2 has not been run with ``--release``. Excerpts are in ``excerpts/release_*.txt``.
