@@ -307,9 +307,6 @@ where it is recorded.
 
    * - item
      - figure
-   * - ``signoff run --release`` on the top of eco2, which release 1.0
-       needs; the other five levels and revisions passed it
-     - not run, see ``runs/README.rst`` (run R1)
    * - one ``make signoff`` over the three revisions together; the base ran
        whole (M1) and each revision's runs were made one by one (E3 to E8)
      - sign-off verdict of each level and revision, all SIGNOFF PASS so far

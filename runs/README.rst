@@ -491,7 +491,7 @@ otherwise. A dash means the stage does not give the figure.
      - `ECO revisions`_
    * - R1
      - slice and top
-     - sign-off with --release, each revision
+     - sign-off with --release, both levels of each revision
      - -
      - -
      - -
@@ -1290,7 +1290,8 @@ open, on the layouts of commit ``a7a0b52``, one level at a time::
     qau_slice-eco2   SIGNOFF PASS qau_slice-eco2: 30 passed
     qau_top          SIGNOFF PASS qau_top: 30 passed
     qau_top-eco1     SIGNOFF PASS qau_top-eco1: 31 passed
+    qau_top-eco2     SIGNOFF PASS qau_top-eco2: 31 passed
 
 Each takes about as long as a whole run, 6 minutes for a slice and 30 for
-the top. The top of eco2 has not been run with ``--release``. Excerpts are
+the top. Excerpts are
 in ``excerpts/release_*.txt``.
