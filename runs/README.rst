@@ -499,6 +499,16 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - -
      - `Release runs`_
+   * - M2
+     - slice and top, three revisions
+     - whole make signoff from a clean checkout of 101e9c1
+     - +53.5, +19.4 (base)
+     - 0
+     - +6.4, +7.2 (base)
+     - 0
+     - 0
+     - 1,609, 4,744 (base)
+     - `Whole sign-off of the three revisions`_
 
 Pictures: ``qau_slice_place.png``, ``qau_slice_final.png``,
 ``qau_top_place.png`` and ``qau_top_final.png`` (the layouts of run M1), and
@@ -1175,8 +1185,9 @@ and the strap check 0.97% and 1.76% in both. The scan shift simulation passed
 through every chain of each revision, and the four-state run passed on each
 revision's RTL.
 
-Not run on the revisions: ``make signoff`` over the three revisions in one
-go. The release runs are in `Release runs`_.
+``make signoff`` over the three revisions in one go is run M2, in
+`Whole sign-off of the three revisions`_. The release runs are in
+`Release runs`_.
 
 The directed tests of each ECO were written from the changed specification
 and run once on the RTL that they must fail on, with the revision's vectors
@@ -1295,3 +1306,74 @@ open, on the layouts of commit ``a7a0b52``, one level at a time::
 Each takes about as long as a whole run, 6 minutes for a slice and 30 for
 the top. Excerpts are
 in ``excerpts/release_*.txt``.
+
+
+Whole sign-off of the three revisions
+-------------------------------------
+
+Run M2 is one whole ``make signoff`` from a clean checkout of commit
+``101e9c1`` with an empty ``build/``, on eight threads, with the default
+``REVISIONS`` (base, eco1 and eco2). It rebuilt both levels of the base to
+GDS, ran each ECO script on the previous revision's routed slice, and then,
+for each revision in turn, ran the slice's sign-off, its eight bank runs and
+the top's sign-off, and at the end every one of the project's scripts on
+every revision. It took 329 minutes (5.5 hours), and every line of its summary passed
+(``excerpts/signoff_M2.txt``)::
+
+    PASS  slice_full: SIGNOFF PASS qau_slice: 29 passed
+    PASS  slice_bank0 .. slice_bank7: power and ir passed
+    PASS  top_full: SIGNOFF PASS qau_top: 30 passed
+    PASS  eco1/slice_full: SIGNOFF PASS qau_slice-eco1: 30 passed
+    PASS  eco1/slice_bank0 .. eco1/slice_bank7: power and ir passed
+    PASS  eco1/top_full: SIGNOFF PASS qau_top-eco1: 31 passed
+    PASS  eco2/slice_full: SIGNOFF PASS qau_slice-eco2: 30 passed
+    PASS  eco2/slice_bank0 .. eco2/slice_bank7: power and ir passed
+    PASS  eco2/top_full: SIGNOFF PASS qau_top-eco2: 31 passed
+    PASS  scan-sim-slice, scan-sim-top, vt-mix-slice, vt-mix-top, fourstate,
+          flat-timing, ir-sum, ir-straps
+    PASS  the same for eco1 and eco2, with equiv, and without vt-mix-top
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, revision
+     - setup at SS, hold at FF
+     - cells added, moved
+     - placed cells
+     - power (estimate), IR drop
+   * - slice, base
+     - +53.5 ps, +6.4 ps
+     - -
+     - 10,667
+     - 26.1 mW, 0.43%
+   * - slice, eco1
+     - +44.2 ps, +6.4 ps
+     - 9, 0
+     - 10,676
+     - 26.1 mW, 0.43%
+   * - slice, eco2
+     - +44.3 ps, +6.6 ps
+     - 6, 0
+     - 10,682
+     - 26.1 mW, 0.43%
+   * - top, base
+     - +19.4 ps, +7.2 ps
+     - -
+     - 30,338
+     - 215.0 mW, 0.93%
+   * - top, eco1
+     - +19.4 ps, +7.2 ps
+     - 0, not counted
+     - 30,338
+     - 215.1 mW, 0.93%
+   * - top, eco2
+     - +18.5 ps, +7.2 ps
+     - 0, not counted
+     - 30,338
+     - 215.1 mW, 0.93%
+
+Every figure equals that of the earlier runs on the same layouts (M1 for
+the base, E3 to E8 for the revisions), and each run's record check passed
+against ``signoff.csv``. The equivalence of each revision's final slice
+with its patched RTL exited 0. The top's frozen check counts added cells
+but not moved ones, as the README's open items say.
