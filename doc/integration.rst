@@ -176,8 +176,8 @@ operation, and scan_en too.
 
 Sign-off timing is at SS for setup and at SS and FF for hold, with 5% OCV and
 a 10% derate on the SRAM macros, whose views are typical only. Each figure
-below comes from the whole sign-off of its level and revision
-(``runs/README.rst``).
+below comes from the whole sign-off of its level and revision in run M2,
+one ``make signoff`` over the three revisions (``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -191,35 +191,35 @@ below comes from the whole sign-off of its level and revision
      - base
      - +53.5 ps
      - +6.4 ps
-     - M1
+     - M2
    * - top
      - base
      - +19.4 ps
      - +7.2 ps
-     - M1
+     - M2
    * - slice
      - eco1
      - +44.2 ps
      - +6.4 ps
-     - E3
+     - M2
    * - slice
      - eco2
      - +44.3 ps
      - +6.6 ps
-     - E4
+     - M2
    * - top
      - eco1
      - +19.4 ps
      - +7.2 ps
-     - E5
+     - M2
    * - top
      - eco2
      - +18.5 ps
      - +7.2 ps
-     - E6
+     - M2
 
 Flat timing across both levels read setup +26.1 ps and hold +6.4 ps at FF on
-the base layouts of M1 (+26.2 ps and +6.6 ps for eco2), with every port
+the base layouts of M2 (+26.2 ps and +6.6 ps for eco2), with every port
 register within 20.4 ps of the strip's mean arrival against a limit of 45 ps.
 
 Reset sequencing
@@ -273,28 +273,28 @@ estimates.
      - run
    * - power of one slice, workload
      - 26.1 mW
-     - M1
+     - M2
    * - power of the unit, workload
      - 215.0 mW
-     - M1
+     - M2
    * - IR drop in the slice, workload
      - 0.43%
-     - M1
+     - M2
    * - IR drop in the slice, one bank accessed in every cycle
      - 1.11% (bank 7)
-     - M1
+     - M2
    * - IR drop at the top, sign-off
      - 0.93%
-     - M1
+     - M2
    * - IR drop on the top's M7 straps, one bank in every slice
      - 0.97%
-     - M1, ``make ir-straps``
+     - M2, ``make ir-straps``
    * - IR drop of both levels
      - 2.04% with sign-off's top figure, 1.76% with the straps' figure
-     - M1, ``make ir-sum``
+     - M2, ``make ir-sum``
 
 The ECO revisions change these figures by less than 0.1 mW and 0.001 points
-(runs E3 to E8).
+(run M2).
 
 Open items
 ----------
@@ -307,9 +307,6 @@ where it is recorded.
 
    * - item
      - figure
-   * - one ``make signoff`` over the three revisions together; the base ran
-       whole (M1) and each revision's runs were made one by one (E3 to E8)
-     - sign-off verdict of each level and revision, all SIGNOFF PASS so far
    * - the pitch of the SoC's M8 straps over the unit, assumed 30 um
      - IR drop at the top with the real pitch, see ``runs/README.rst``
    * - SRAM macro views at SS and FF, in place of the typical-only views
