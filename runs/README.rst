@@ -489,7 +489,7 @@ otherwise. A dash means the stage does not give the figure.
      - -
      - -
      - `ECO revisions`_
-   * - R1
+   * - L1
      - slice and top
      - sign-off with --release, both levels of each revision
      - -
@@ -1293,7 +1293,7 @@ Nothing of the hand-off is committed.
 Release runs
 ------------
 
-Run R1 is ``signoff run --release``, the release bars with nothing left
+Run L1 is ``signoff run --release``, the release bars with nothing left
 open, on the layouts of commit ``a7a0b52``, one level at a time::
 
     qau_slice        SIGNOFF PASS qau_slice: 29 passed
