@@ -5,6 +5,6 @@
 # while they are read.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-source constraints/qau_slice_flow.sdc
+source $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell

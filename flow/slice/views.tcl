@@ -14,8 +14,12 @@ if {$view eq "lef"} {
   set ::clock_tree_built [expr {!$placed_only}]
   read_sdc flow/slice/views.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The final stage's views read its SPEF, which sign-off's extractor wrote,
+  # so that the top times the slice's ports as sign-off times the slice.
   if {$placed_only} {
     estimate_parasitics -placement
+  } elseif {$::env(VIEW_STAGE) eq "final"} {
+    read_spef $::env(LEVEL_DIR)/final.spef
   } else {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
