@@ -4,6 +4,11 @@
 ECO_REVISIONS := eco1 eco2
 ECO_PATCHES_eco1 := eco/eco1.patch
 ECO_PATCHES_eco2 := eco/eco1.patch eco/eco2.patch
+
+# The 1.2 GHz grade is the eco2 revision's function with the grade's own
+# changes, laid out anew from synthesis (grade.mk).
+GRADES := 1g2
+ECO_PATCHES_1g2 := eco/eco1.patch eco/eco2.patch grade/1g2.patch
 ECO_FOLDERS := rtl model tb tests designs sram doc constraints
 ECO_INPUTS := $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*')
 
@@ -33,7 +38,7 @@ for path in sys.argv[2:]:
 endef
 export eco_design_paths
 
-.PHONY: eco-sources $(addsuffix -sources,$(ECO_REVISIONS))
+.PHONY: eco-sources $(addsuffix -sources,$(ECO_REVISIONS) $(GRADES))
 
 eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))
 
@@ -63,7 +68,7 @@ $(BUILD)/$(1)/src/sources.done: $(ECO_PATCHES_$(1)) $(ECO_INPUTS) eco.mk
 
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+$(foreach revision,$(ECO_REVISIONS) $(GRADES),$(eval $(call eco_revision,$(revision))))
 
 # Revisions of the slice on the routed database: each ECO script starts from
 # the routed slice of the revision before it. The top keeps the base's
