@@ -202,6 +202,7 @@ FORCE:
 .SECONDARY:
 .DELETE_ON_ERROR:
 
+include grade.mk
 include ci.mk
 include signoff.mk
 include handoff.mk

@@ -46,10 +46,16 @@ proc swap_scan_flops {enable_port exclude} {
 # band of the core, and run west to east through that band in columns that
 # alternate up and down. SDFH has only QN, so every stage inverts. Chain k
 # takes the port bits first_bit + k. Where a clock port is named, only the
-# flops on that clock join, so that no chain crosses between clocks.
-proc stitch_scan_chains {input_port output_port chain_count column_width {first_bit 0} {clock_port ""}} {
+# flops on that clock join, so that no chain crosses between clocks. A region
+# height, if given, splits a band into regions of that height, which the chain
+# takes one after the other from the south, so that flops far apart in one
+# column are not joined back and forth. The southmost region is split at its
+# middle column, and its eastern half comes last, so that the chain starts
+# and ends there, near the scan ports.
+proc stitch_scan_chains {input_port output_port chain_count column_width {first_bit 0} {clock_port ""} {region_height 0}} {
   set block [ord::get_db_block]
   set column_dbu [expr {round($column_width * [$block getDbUnitsPerMicron])}]
+  set region_dbu [expr {round($region_height * [$block getDbUnitsPerMicron])}]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -75,10 +81,26 @@ proc stitch_scan_chains {input_port output_port chain_count column_width {first_
       lassign $flop inst x y
       set column [expr {$x / $column_dbu}]
       set height [expr {$column % 2 ? -$y : $y}]
-      lappend band [list $inst $column $height]
+      set region [expr {$region_dbu > 0 ? $y / $region_dbu : 0}]
+      lappend band [list $inst $column $height $region]
     }
     set band [lsort -integer -index 2 $band]
     set band [lsort -integer -index 1 $band]
+    set band [lsort -integer -index 3 $band]
+    set south [lsearch -all -inline -integer -index 3 $band 0]
+    if {[llength $south] < [llength $band]} {
+      set middle [lindex $south [expr {[llength $south] / 2}] 1]
+      set first {}
+      set last {}
+      foreach flop $south {
+        if {[lindex $flop 1] <= $middle} {
+          lappend first $flop
+        } else {
+          lappend last $flop
+        }
+      }
+      set band [concat $first [lsearch -all -inline -integer -index 3 -not $band 0] $last]
+    }
 
     set bit [expr {$first_bit + $chain}]
     set net [[$block findBTerm "$input_port\[$bit\]"] getNet]

@@ -58,8 +58,34 @@ set offset [expr {$drop / 2}]
 set pair_net [[[$block findInst core_clk_leaf_0] findITerm A] getNet]
 set strip_net [add_trunk_buffer core_clk_leaf_strip [expr {$trunk_x + $offset}] \
   [expr {[clock_pin_y 0] - $drop + $offset}] $pair_net]
+
+# Registers that launch the buses into the slices hang on a leaf of their
+# own beside the strip leaf, on the same node, so that they are clocked about
+# when the slices' clock pins are, ahead of the strip's tree, and the bus has
+# that much more of the cycle. A grade lists them in bus_launch_patterns.
+set launch_loads {}
 foreach iterm $strip_loads {
-  $iterm connect $strip_net
+  foreach pattern $bus_launch_patterns {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      lappend launch_loads $iterm
+      break
+    }
+  }
+}
+set launch_nets {}
+if {[llength $launch_loads] > 0} {
+  set launch_net [add_trunk_buffer core_clk_leaf_launch [expr {$trunk_x + $offset + $node_offset}] \
+    [expr {[clock_pin_y 0] - $drop + $offset}] $pair_net]
+  foreach iterm $launch_loads {
+    $iterm connect $launch_net
+  }
+  lappend launch_nets $launch_net
+}
+puts "clock: [llength $launch_loads] bus launch registers on a leaf of their own"
+foreach iterm $strip_loads {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $strip_net
+  }
 }
 detailed_placement
 
@@ -70,7 +96,11 @@ create_ndr -name clock_trunk -width "$trunk_layers *2" -spacing "$trunk_layers *
 foreach inst $trunk_cells {
   set_dont_touch [sta::db_inst_to_sta $inst]
 }
-foreach net [concat [list $port_net] [lrange $trunk_nets 0 end-1]] {
+set tree_nets [concat [list $strip_net] $launch_nets]
+foreach net [concat [list $port_net] $trunk_nets] {
+  if {$net in $tree_nets} {
+    continue
+  }
   set_dont_touch [sta::db_net_to_sta $net]
   route_nets_on_layers $trunk_layers [sta::db_net_to_sta $net]
   assign_ndr -ndr clock_trunk -net [$net getName]

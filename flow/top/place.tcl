@@ -70,9 +70,51 @@ proc add_repeater {block master net loads x y} {
   return [$inst findITerm A]
 }
 
+# The register stage that a bus's loads are, or the stage and the one gate in
+# front of it (a synchronous reset)
+proc find_stage {loads} {
+  if {[llength $loads] != 1} {
+    return {"" ""}
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[string match $::st_stage_pattern [$inst getName]]} {
+    return [list $inst ""]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set next {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend next [$load getInst]
+      }
+    }
+    if {[llength $next] == 1 && [string match $::st_stage_pattern [[lindex $next 0] getName]]} {
+      return [list [lindex $next 0] $inst]
+    }
+  }
+  return {"" ""}
+}
+
+# The inverter that is the only load of a net, or ""
+proc single_inverter {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match INV* [[[lindex $loads 0] getMaster] getName]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
 set repeater_count 0
 set repeaters {}
 set bus_nets {}
+set stages {}
 dict for {net_name pins} $south_pins {
   set net [$block findNet $net_name]
   lappend bus_nets $net
@@ -120,12 +162,56 @@ dict for {net_name pins} $south_pins {
         lappend loads $iterm
       }
     }
-    for {set channel 0} {$channel < $source} {incr channel} {
+
+    # A bus with a register stage has the stage in a channel between its
+    # slice and the strip, in place of that channel's repeater. Its output is
+    # repeated down to the strip like a bus of its own.
+    set stage_channel -1
+    lassign [find_stage $loads] stage gate
+    if {$stage ne ""} {
+      if {$source > 0} {
+        set stage_channel [expr {min(($source - 1) / 2, $st_stage_last_channel)}]
+        set stage_y [channel_y $slice_boxes $stage_channel]
+        set width [[$stage getMaster] getWidth]
+
+        # The flop has only QN, and synthesis puts an inverter behind it.
+        # That inverter stands beside the flop, and the bus starts at its
+        # output, or the placer may leave it anywhere between.
+        set stage_net [[$stage findITerm QN] getNet]
+        set after [single_inverter $stage_net]
+        if {$after ne ""} {
+          $after setLocation [expr {$x + $width / 2}] $stage_y
+          $after setPlacementStatus FIRM
+          lappend stages $after
+          set stage_net [[$after findITerm Y] getNet]
+        }
+        lappend bus_nets $stage_net
+        set stage_loads {}
+        foreach iterm [$stage_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend stage_loads $iterm
+          }
+        }
+        for {set channel 0} {$channel < $stage_channel} {incr channel} {
+          set stage_loads [list [add_repeater $block $repeater_master $stage_net $stage_loads $x \
+            [channel_y $slice_boxes $channel]]]
+        }
+        $stage setLocation [expr {$x - $width / 2}] $stage_y
+        $stage setPlacementStatus FIRM
+        lappend stages $stage
+        if {$gate ne ""} {
+          $gate setLocation [expr {$x - $width / 2 - [[$gate getMaster] getWidth]}] $stage_y
+          $gate setPlacementStatus FIRM
+          lappend stages $gate
+        }
+      }
+    }
+    for {set channel [expr {$stage_channel + 1}]} {$channel < $source} {incr channel} {
       set loads [list [add_repeater $block $repeater_master $net $loads $x [channel_y $slice_boxes $channel]]]
     }
   }
 }
-puts "place: [dict size $south_pins] nets at the slices' south edges, [expr {[llength $bus_nets] - [dict size $south_pins]}] repeaters in the channels"
+puts "place: [dict size $south_pins] nets at the slices' south edges, [llength $repeaters] repeaters and [llength $stages] register stages in the channels"
 
 # port buffers
 # Every port that switches gets a buffer of its own, as sign-off asks. Each
@@ -174,8 +260,10 @@ global_placement -timing_driven -density $place_density
 report_design_area
 
 # Chains follow the first placement, then the placement takes in their nets.
-stitch_scan_chains scan_in scan_out $scan_core_chains $scan_column $scan_core_first core_clk
-stitch_scan_chains scan_in scan_out $scan_tmg_chains $scan_column $scan_tmg_first tmg_clk
+# A chain may join a stage's output, which is a bus net.
+unset_dont_touch $bus_nets
+stitch_scan_chains scan_in scan_out $scan_core_chains $scan_column $scan_core_first core_clk $scan_region
+stitch_scan_chains scan_in scan_out $scan_tmg_chains $scan_column $scan_tmg_first tmg_clk $scan_region
 set loose {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
@@ -185,6 +273,7 @@ foreach inst [$block getInsts] {
 if {[llength $loose] > 0} {
   error "place: [llength $loose] scan flip-flops in no chain, such as [lrange $loose 0 2]"
 }
+set_dont_touch $bus_nets
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair may buffer the bus nets from here on, but keeps the repeaters' and
@@ -193,6 +282,9 @@ unset_dont_touch $bus_nets
 foreach inst [concat $repeaters $port_buffers] {
   $inst setPlacementStatus PLACED
   set_dont_touch [sta::db_inst_to_sta $inst]
+}
+foreach inst $stages {
+  $inst setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement

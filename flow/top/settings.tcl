@@ -74,6 +74,12 @@ set bus_layers M6-M7
 set bus_repeater BUFx8_ASAP7_75t_L
 # A bus with more strip loads than this gives them a branch of their own.
 set bus_strip_loads 16
+# Register stages on the st buses, where the RTL has them, stand about
+# halfway along the bus, but no further north than channel 1. The stages are
+# clocked by the strip's tree, and its branches to channel 3 made the whole
+# strip 40 ps later than the slices' registers (run G2).
+set st_stage_pattern *u_st_stage.*
+set st_stage_last_channel 1
 
 # scan
 # Four chains on core_clk from scan_in[32] and one on tmg_clk at scan_in[36].
@@ -85,6 +91,8 @@ set scan_tmg_first 36
 set scan_chains [expr {$scan_core_chains + $scan_tmg_chains}]
 set scan_column 10.0
 set scan_exclude {*.u_*sync*.*}
+# Every scan flop stands in the strip, so a chain's band is one region.
+set scan_region 0
 
 # clock tree
 # The core_clk trunk is a binary tree along the die, from a root in the
@@ -101,6 +109,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_skew 20
 set clock_layers M4-M7
+# registers that launch the buses into the slices from a leaf of their own
+set bus_launch_patterns {}
 
 # routing
 # The repair on routes times with the layout tool's own extraction, which
@@ -110,3 +120,8 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 set hold_margin 5
 set setup_margin 50
+
+# a grade's own settings, where they differ from these
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
