@@ -5,9 +5,11 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
 
-# Revisions to sign off: the base and the ECO revisions on its layout
-REVISIONS ?= base eco1 eco2
-SIGNOFF_ECO_REVISIONS = $(filter-out base,$(REVISIONS))
+# Revisions to sign off: the base, the ECO revisions on its layout, and the
+# 1.2 GHz grade
+REVISIONS ?= base eco1 eco2 1g2
+SIGNOFF_ECO_REVISIONS = $(filter $(ECO_REVISIONS),$(REVISIONS))
+SIGNOFF_GRADES = $(filter $(GRADES),$(REVISIONS))
 
 # Runs of the sign-off command, in order: each level's whole run, and
 # between them the slice's runs of its bank workloads, one for each
@@ -50,6 +52,42 @@ SIGNOFF_MAKE_$(1)/ir-straps := ir-straps $$(SIGNOFF_IR_RUNS_$(1))
 
 endef
 $(foreach revision,$(SIGNOFF_ECO_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+
+# A grade's levels are laid out anew, so it has its own configurations and
+# runs every script on its own layouts, the top's Vt mix too.
+define signoff_grade
+SIGNOFF_RUNS += $(1)/slice_full $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS)) $(1)/top_full
+SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice_$(1).toml
+SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top_$(1).toml
+$(foreach run,$(SIGNOFF_BANK_RUNS),
+SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(run).toml -D settings=signoff/qau_slice_$(1)_common.toml \
+  -D level=qau_slice_$(1) --only power,ir)
+
+SIGNOFF_SCRIPTS += $(addprefix $(1)/,equiv-slice equiv-top bench-909-top scan-sim-slice scan-sim-top vt-mix-slice \
+  vt-mix-top fourstate flat-timing ir-sum ir-straps)
+SIGNOFF_MAKE_$(1)/equiv-slice := equiv-$(1)-slice
+SIGNOFF_MAKE_$(1)/bench-909-top := bench-909-top BENCH_909_GRADE=$(1)
+SIGNOFF_MAKE_$(1)/equiv-top := equiv-$(1)-top
+SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place
+SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place \
+  SCAN_TOP_DIR=$(BUILD)/$(1)/qau_top
+SIGNOFF_MAKE_$(1)/vt-mix-slice := vt-mix-slice VT_MIX_SLICE_DEF=$(BUILD)/$(1)/qau_slice/final.def
+SIGNOFF_MAKE_$(1)/vt-mix-top := vt-mix-top VT_MIX_TOP_DEF=$(BUILD)/$(1)/qau_top/final.def
+SIGNOFF_MAKE_$(1)/fourstate := fourstate FOURSTATE_RTL=$(BUILD)/$(1)/src/rtl \
+  FOURSTATE_DESIGN=$(BUILD)/$(1)/src/designs/qau_top.json FOURSTATE_DIR=$(CHECKS_DIR)/$(1)/fourstate
+SIGNOFF_MAKE_$(1)/flat-timing := flat-timing FLAT_TOP_RUN=$(SIGNOFF_DIR)/$(1)/top_full \
+  FLAT_SLICE_RUN=$(SIGNOFF_DIR)/$(1)/slice_full FLAT_DIR=$(CHECKS_DIR)/$(1)/flat/final \
+  FLAT_CONSTRAINTS=$(BUILD)/$(1)/src/constraints
+SIGNOFF_IR_RUNS_$(1) := IR_TOP_RUN=$(SIGNOFF_DIR)/$(1)/top_full IR_SLICE_POWER_RUN=$(SIGNOFF_DIR)/$(1)/slice_full \
+  IR_SLICE_RUNS="$(SIGNOFF_DIR)/$(1)/slice_full $(addprefix $(SIGNOFF_DIR)/$(1)/,$(SIGNOFF_BANK_RUNS))" \
+  IR_TOP_LIMITS=signoff/qau_top_$(1).limits.toml IR_SLICE_LIMITS=signoff/qau_slice_$(1).limits.toml \
+  IR_TOP_DEF=$(BUILD)/$(1)/qau_top/final.def IR_TOP_FEED=signoff/qau_top_$(1)_feed.toml \
+  IR_SLICE_FEED=signoff/qau_slice_$(1)_feed.toml
+SIGNOFF_MAKE_$(1)/ir-sum := ir-sum $$(SIGNOFF_IR_RUNS_$(1))
+SIGNOFF_MAKE_$(1)/ir-straps := ir-straps $$(SIGNOFF_IR_RUNS_$(1))
+
+endef
+$(foreach grade,$(SIGNOFF_GRADES),$(eval $(call signoff_grade,$(grade))))
 
 define signoff_checks_passed
 import json, sys
@@ -97,7 +135,7 @@ endef
 .PHONY: signoff
 
 signoff:
-	$(MAKE) --no-print-directory $(strip slice top $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)))
+	$(MAKE) --no-print-directory $(strip slice top $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES))
 	@mkdir -p $(SIGNOFF_DIR)/scripts
 	@rm -f $(SIGNOFF_SUMMARY)
 	@$(if $(SIGNOFF_BANK_RUNS),true,echo "FAIL  slice bank runs: no signoff/qau_slice_bank*.toml" >> $(SIGNOFF_SUMMARY))

@@ -10,7 +10,9 @@ VT_MIX_SLICE_DEF ?= $(SLICE)/place.def
 vt-mix-slice: $(VT_MIX_SLICE_DEF)
 	$(PYTHON) checks/vt_mix.py $<
 
-vt-mix-top: $(TOP)/place.def
+VT_MIX_TOP_DEF ?= $(TOP)/place.def
+
+vt-mix-top: $(VT_MIX_TOP_DEF)
 	$(PYTHON) checks/vt_mix.py $<
 
 test-vt-mix:
@@ -33,13 +35,19 @@ IR_BANKS := 0 1 2 3 4 5 6 7
 IR_TOP_RUN ?= $(BUILD)/signoff/top_full
 IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(foreach bank,$(IR_BANKS),$(BUILD)/signoff/slice_bank$(bank))
 IR_SLICE_POWER_RUN ?= $(BUILD)/signoff/slice_full
+# limits and layout of the level pair, the base's unless a grade names its own
+IR_TOP_LIMITS ?= signoff/qau_top.limits.toml
+IR_SLICE_LIMITS ?= signoff/qau_slice.limits.toml
+IR_TOP_DEF ?= $(TOP)/final.def
+IR_TOP_FEED ?= signoff/qau_top_feed.toml
+IR_SLICE_FEED ?= signoff/qau_slice_feed.toml
 
 .PHONY: ir-sum test-ir-sum
 
 ir-sum:
 	$(PYTHON) checks/ir_sum.py --top $(IR_TOP_RUN)/report.json \
 	  $(foreach run,$(IR_SLICE_RUNS),--slice $(run)/report.json) \
-	  --top-limits signoff/qau_top.limits.toml --slice-limits signoff/qau_slice.limits.toml
+	  --top-limits $(IR_TOP_LIMITS) --slice-limits $(IR_SLICE_LIMITS)
 
 test-ir-sum:
 	$(PYTHON) -m unittest checks/test_ir_sum.py
@@ -49,8 +57,8 @@ test-ir-sum:
 # the top's IR run of sign-off, which charges each slice at one node.
 .PHONY: ir-straps
 ir-straps:
-	$(PYTHON) checks/ir_straps.py --top-def $(TOP)/final.def \
-	  --top-feed signoff/qau_top_feed.toml --slice-feed signoff/qau_slice_feed.toml \
+	$(PYTHON) checks/ir_straps.py --top-def $(IR_TOP_DEF) \
+	  --top-feed $(IR_TOP_FEED) --slice-feed $(IR_SLICE_FEED) \
 	  --top-run $(IR_TOP_RUN) --slice-power-run $(IR_SLICE_POWER_RUN) \
 	  $(foreach run,$(IR_SLICE_RUNS),--slice $(run)) \
-	  --top-limits signoff/qau_top.limits.toml --slice-limits signoff/qau_slice.limits.toml
+	  --top-limits $(IR_TOP_LIMITS) --slice-limits $(IR_SLICE_LIMITS)

@@ -1,0 +1,33 @@
+# The slice of the 1.2 GHz grade, shared by its main run and its one-bank IR runs
+include = ["signoff/qau_slice_1g2.limits.toml", "signoff/qau_slice_1g2_feed.toml", "signoff/qau_slice_ports.toml"]
+design = "build/1g2/src/designs/qau_slice.json"
+
+[files]
+synth = "build/1g2/qau_slice/synth.v"
+def = "build/1g2/qau_slice/final.def"
+gds = "build/1g2/qau_slice/final.gds"
+
+# Own behavioural models with the LEF's pins, because the kit's regfile model
+# has other ports and both kit models OR their writes.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/1g2/src/sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/1g2/src/sram/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/1g2/src/constraints/qau_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/1g2/src/constraints/qau_slice_shift.sdc"]
+
+# Bits 3:1 are spare in both output records, and bit 78 is the middle bit of
+# both type codes (1 and 5). Bit 0 carries the violation flag of a QOS_RSP.
+[[allow]]
+what = "constant_output"
+names = ["al_data[1]", "al_data[2]", "al_data[3]", "al_data[78]"]
+reason = "spare and fixed bits of the output records, zero by the record formats"
