@@ -13,12 +13,13 @@ SIMULATOR_THREADS ?= 2
 # four-state run of qau_top from unknown values
 FOURSTATE_DIR ?= $(CHECKS_DIR)/fourstate
 FOURSTATE_RTL ?= rtl
+FOURSTATE_DESIGN ?= designs/qau_top.json
 FOURSTATE_SEED ?= 1
 FOURSTATE_FILES := $(MACRO_MODELS) tb/models/icg_model.sv tb/qau_fourstate_tb.sv
 
 fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
-	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/qau_top.json \
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(FOURSTATE_DESIGN) \
 	  | sed 's|^rtl/|$(FOURSTATE_RTL)/|' > $(FOURSTATE_DIR)/files.f
 	@printf '%s\n' $(FOURSTATE_FILES) >> $(FOURSTATE_DIR)/files.f
 	@$(SIMULATOR) sim -f $(FOURSTATE_DIR)/files.f --top qau_fourstate_tb --seed $(FOURSTATE_SEED) \
@@ -31,6 +32,7 @@ fourstate:
 # SCAN_SLICE_DIR takes the slice of an ECO revision (build/eco1/qau_slice),
 # which is read from its final database, since its ECO ran after routing.
 SCAN_SLICE_DIR ?= $(SLICE)
+SCAN_TOP_DIR ?= $(TOP)
 SCAN_SLICE_STAGE ?= $(if $(filter $(SLICE),$(SCAN_SLICE_DIR)),place,final)
 SCAN_DIR = $(CHECKS_DIR)$(patsubst $(BUILD)%/qau_slice,%,$(SCAN_SLICE_DIR))
 SCAN_CHAINS_qau_slice := 4
@@ -54,7 +56,7 @@ endef
 $(SCAN_DIR)/scan_qau_slice/netlist.v: $(SCAN_SLICE_DIR)/$(SCAN_SLICE_STAGE).odb checks/scan_sim_netlist.tcl
 	$(scan_netlist)
 
-$(SCAN_DIR)/scan_qau_top/netlist.v: $(TOP)/place.odb checks/scan_sim_netlist.tcl
+$(SCAN_DIR)/scan_qau_top/netlist.v: $(SCAN_TOP_DIR)/place.odb checks/scan_sim_netlist.tcl
 	$(scan_netlist)
 
 define scan_simulation
@@ -165,3 +167,67 @@ flat-timing: $(FLAT_SESSIONS)
 	done; \
 	if [ $(FLAT_STAGE) = place ]; then echo "dry run on the placed top, not a sign-off result"; fi; \
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
+
+# The locked top bench's vectors are made for a core_clk of 909 ps, and it
+# stops at any other period. The 1.2 GHz grade's top runs every run of its
+# design file at that period in the simulator instead, from a random
+# two-state start of qau_top as sign-off's bench starts, and passes when each
+# run ends in BENCH PASS.
+BENCH_909_GRADE ?= 1g2
+BENCH_909_PERIOD_NS ?= 0.909
+BENCH_909_SEED ?= 1
+BENCH_909_DIR = $(CHECKS_DIR)/$(BENCH_909_GRADE)/bench_909
+BENCH_909_SOURCES = $(BUILD)/$(BENCH_909_GRADE)/src
+
+define bench_909_files
+import json, sys
+source = sys.argv[1]
+design = json.load(open(f"{source}/designs/qau_top.json"))
+models = [f"{source}/sram/fakeram_256x128.sv", f"{source}/sram/fakeregfile_128x64.sv", "tb/models/icg_model.sv"]
+print("\n".join(design["files"] + models + design["bench"]["files"]))
+for plusargs in design["bench"]["plusargs"]:
+    print(plusargs, file=sys.stderr)
+endef
+export bench_909_files
+
+.PHONY: bench-909-top
+bench-909-top: $(BENCH_909_SOURCES)/sources.done
+	@mkdir -p $(BENCH_909_DIR)
+	@$(PYTHON) -c "$$bench_909_files" $(BENCH_909_SOURCES) > $(BENCH_909_DIR)/files.f 2> $(BENCH_909_DIR)/runs.txt
+	@test -s $(BENCH_909_DIR)/runs.txt || { echo "no bench runs in $(BENCH_909_SOURCES)/designs/qau_top.json"; exit 1; }
+	@failed=0; count=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); count=$$((count + 1)); \
+	  $(SIMULATOR) sim -f $(BENCH_909_DIR)/files.f --top qau_top_tb --seed $(BENCH_909_SEED) \
+	    --two-state=random:$(BENCH_909_SEED) --two-state-module qau_top --threads $(SIMULATOR_THREADS) \
+	    $$plusargs +period_ns=$(BENCH_909_PERIOD_NS) > $(BENCH_909_DIR)/$$name.log 2>&1; \
+	  status=$$?; last=$$(tail -n 1 $(BENCH_909_DIR)/$$name.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "PASS  $$plusargs: $$(grep -h '^FIGURE' $(BENCH_909_DIR)/$$name.log | tr '\n' ' ')"; \
+	  else \
+	    echo "FAIL  $$plusargs: $$(grep -m 1 'BENCH FAIL' $(BENCH_909_DIR)/$$name.log || echo $$last)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_909_DIR)/runs.txt; \
+	echo "$$count runs at $(BENCH_909_PERIOD_NS) ns, $$failed failed"; \
+	test $$failed -eq 0
+
+# Boundary timing of a timing view of the top in one mode (func or shift),
+# with each pin of the view on a port of a wrapper. It fails where a scan port
+# has no setup or hold path, or where scan_en or test_mode has no arc. The
+# view is read as it stands: a prerequisite would have make redo the layout.
+VIEW_MODES_LIB ?= $(TOP_VIEWS)/qau_top_ss.lib
+VIEW_MODES_MODE ?= func
+VIEW_MODES_CONSTRAINTS ?= constraints
+VIEW_MODES_DIR ?= $(CHECKS_DIR)/views/modes
+
+.PHONY: view-modes
+view-modes:
+	@mkdir -p $(VIEW_MODES_DIR)
+	@VIEW_MODE=$(VIEW_MODES_MODE) VIEW_LIB=$(VIEW_MODES_LIB) VIEW_SDC=$(VIEW_MODES_CONSTRAINTS)/qau_top_common.sdc \
+	  VIEW_WRAPPER=$(VIEW_MODES_DIR)/wrapper_$(VIEW_MODES_MODE).v \
+	  $(LAYOUT) -exit -no_init -no_splash -threads 1 -log $(VIEW_MODES_DIR)/$(VIEW_MODES_MODE).log \
+	  checks/view_modes.tcl > $(VIEW_MODES_DIR)/$(VIEW_MODES_MODE).out 2>&1; \
+	  status=$$?; out=$(VIEW_MODES_DIR)/$(VIEW_MODES_MODE).out; \
+	  grep -E '^(FAIL|clocks|unconstrained|scan ports|VIEW MODES)' $$out || tail -n 20 $$out; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$out)" = "VIEW MODES PASS" ]
