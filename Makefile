@@ -70,11 +70,11 @@ MACRO_GDS_FILES_qau_top := $(SLICE)/final.gds
 GDS_EMPTY_qau_top := $(GDS_EMPTY_qau_slice)
 FLOW_COMMON := flow/common/read.tcl flow/common/open.tcl tools/layout_hooks.tcl
 
-# Top views for the hand-off. Their timing views are those of the functional
-# mode, and shift is timed flat from the netlists, parasitics and shift
-# constraints.
+# Top views for the hand-off. The timing views come from the flow's
+# constraints, in which scan_en and test_mode are free, so that the view of
+# each corner serves both modes.
 TOP_VIEWS := $(TOP)/views
-TOP_VIEW_SDC := qau_top_func.sdc
+TOP_VIEW_SDC := qau_top_flow.sdc
 
 # Project checks and the ECO revisions' sources first, since the tools' own
 # rules build on them

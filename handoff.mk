@@ -3,7 +3,7 @@
 # level, and the sign-off reports that stand for them
 
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_REVISIONS := base $(ECO_REVISIONS)
+HANDOFF_REVISIONS := base $(ECO_REVISIONS) $(GRADES)
 HANDOFF_LEVELS := qau_slice qau_top
 HANDOFF_FOLDERS := $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)/,$(HANDOFF_LEVELS)))
 
@@ -53,6 +53,25 @@ HANDOFF_SCRIPTS_$(1)/qau_top := scan-sim-top fourstate flat-timing ir-sum ir-str
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
+# Sources of a grade, whose levels are laid out anew, so each folder holds
+# its own database, netlist and parasitics
+define handoff_grade
+HANDOFF_LAYOUT_$(1)/qau_slice := $(BUILD)/$(1)/qau_slice
+HANDOFF_LAYOUT_$(1)/qau_top := $(BUILD)/$(1)/qau_top
+HANDOFF_GDS_$(1)/qau_slice := $(BUILD)/$(1)/qau_slice/final.gds
+HANDOFF_GDS_$(1)/qau_top := $(BUILD)/$(1)/qau_top/final.gds
+HANDOFF_VIEWS_$(1)/qau_slice := $(BUILD)/$(1)/qau_slice/views
+HANDOFF_VIEWS_$(1)/qau_top := $(BUILD)/$(1)/qau_top/views
+HANDOFF_CONSTRAINTS_$(1) := $(BUILD)/$(1)/src/constraints
+HANDOFF_SIGNOFF_$(1) := $(SIGNOFF_DIR)/$(1)
+HANDOFF_SCRIPT_LOGS_$(1) := $(SIGNOFF_DIR)/scripts/$(1)
+HANDOFF_SCRIPTS_$(1)/qau_slice := equiv-slice scan-sim-slice vt-mix-slice
+HANDOFF_SCRIPTS_$(1)/qau_top := equiv-top bench-909-top scan-sim-top vt-mix-top fourstate flat-timing ir-sum \
+  ir-straps
+
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
+
 # Notes of a folder, revision $(1) and level $(2)
 define handoff_readme
 	@printf '%s\n\n' "$(2), revision $(1)" > $$@
@@ -68,11 +87,15 @@ define handoff_readme
 	  MISSING.txt "sign-off reports that were not found when the folder was gathered" >> $$@
 	@printf '\n%s\n' "The kit's extraction rules hold one RC corner, which sign-off uses at SS, TT and FF, so the three SPEF files are copies of one extraction." >> $$@
 	$(if $(filter qau_top,$(2)),@printf '\n%s\n' "$(HANDOFF_NOTE_TOP)" >> $$@)
-	$(if $(filter-out base,$(1)),$(if $(filter qau_top,$(2)),@printf '\n%s\n' "$(HANDOFF_NOTE_REVISION_TOP)" >> $$@))
+	$(if $(filter $(ECO_REVISIONS),$(1)),$(if $(filter qau_top,$(2)),@printf '\n%s\n' "$(HANDOFF_NOTE_REVISION_TOP)" >> $$@))
+	$(if $(filter $(GRADES),$(1)),@printf '\n%s\n' "$(HANDOFF_NOTE_GRADE)" >> $$@)
 endef
 
 HANDOFF_NOTE_TOP := The slices are macros in the top's database, netlist and parasitics, \
-  and their own views are in ../qau_slice. The top's timing views are those of the functional mode.
+  and their own views are in ../qau_slice. The top's timing views are written with scan_en and test_mode \
+  free and serve both modes. Hold both pins at 0 for the functional mode and at 1 for scan shift.
+HANDOFF_NOTE_GRADE := The 1.2 GHz grade, core_clk at 833 ps, laid out anew from the grade's sources. \
+  The constraints are the grade's. The locked top bench runs at 909 ps only, and signoff/scripts/bench-909-top.log holds its runs on the grade's RTL.
 HANDOFF_NOTE_REVISION_TOP := The top of an ECO revision keeps the base's layout, so final.odb, \
   the netlist and the parasitics are the base top's. The GDS is merged with this revision's slice, \
   and the abstract and timing views are written with its slice views and its own constraints.

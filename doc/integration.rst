@@ -114,13 +114,9 @@ revision comes from its patched copy of the sources in
 The slice's timing views are written from the layout tool's extraction, and
 the top's from the final SPEF, which comes from the extractor that sign-off
 uses. Both leave out the driving cell of the constraints, because the model
-would otherwise count it into every arc. The slice's views are written from
-the flow's constraints, in which scan_en is free. The top's are those of the
-functional mode, with scan_en and test_mode held low, so those two pins have
-no arcs. Scan shift is timed flat, from the netlists, the SPEF and the shift
-constraints of both levels. The SDC files source the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival from which
-the port budgets count. An SoC flow without that command must give
+would otherwise count it into every arc. The SDC files source the sign-off
+command's SDC procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival
+from which the port budgets count. An SoC flow without that command must give
 ``at_mean_arrival`` its own definition.
 
 ``make handoff`` copies the sign-off reports of the last ``make signoff``
@@ -131,6 +127,53 @@ folder without ``MISSING.txt`` holds every report that the level needs. These
 are the whole run, for the slice also the eight bank runs of power and IR
 drop, and the logs of the project's scripts, of which those that read both
 levels go with the top.
+
+Timing views and modes
+----------------------
+
+Both levels write their timing views from the flow's constraints
+(``qau_slice_flow.sdc`` and ``qau_top_flow.sdc``), in which scan_en and, at
+the top, test_mode are free. Each view therefore holds the arcs of the
+functional mode and of scan shift, and the SoC selects the mode by holding
+the two pins as the SDC of that mode does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - views
+     - scan_en and test_mode
+     - clocks
+   * - func
+     - ``_ss`` for setup, ``_ss`` and ``_ff`` for hold
+     - held at 0
+     - core_clk at 909 ps (833 ps in the 1.2 GHz grade), tmg_clk at
+       4.069 ns
+   * - shift
+     - the same files
+     - held at 1
+     - both at 10 ns
+
+We write one view per corner for both modes rather than one per mode. The
+timing model sets the port delays aside, and its arcs do not change with the
+clock periods, so views of the two modes could only differ through the case
+analysis on scan_en and test_mode. A pin that is held while the view is
+written gets no arc at all, so a view per mode would give the SoC no arc for
+either pin in any mode. On the base layout, the SS view has the same arcs on
+every data port as a view written with both pins held at 0, and its reset
+arcs and the minimum period of tmg_clk differ by less than 0.4 ps. Against a
+view written with both pins held at 1, the reset arcs are up to 4.4 ps
+larger, so the free view takes the worse of the two modes. scan_in and
+scan_out have arcs in any of these views, since the scan flops check their
+scan input and drive their output whatever the level of scan_en.
+
+Note that the setup of scan_en against core_clk is about 1.7 ns at SS on the
+base layout, because it reaches every scan flop and clock gate of the unit.
+It can only be met in shift, so in functional timing scan_en must be held at
+0 (or its paths declared false), as ``qau_top_func.sdc`` does.
+``make view-modes`` times a top view at its boundary in either mode
+(``VIEW_MODES_MODE=func`` or ``shift``, ``VIEW_MODES_LIB`` for the view) and
+fails if a scan port has no timed path or if scan_en or test_mode has no arc.
 
 Pins and edges
 --------------

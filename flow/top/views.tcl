@@ -13,7 +13,9 @@ if {$view eq "lef"} {
   set ::clock_tree_built 1
 
   # The model would count the driving cell of the constraints into every
-  # arc, so set_driving_cell does nothing while they are read.
+  # arc, so set_driving_cell does nothing while they are read. scan_en and
+  # test_mode stay free in these constraints, so that the view holds the arcs
+  # of both modes.
   rename set_driving_cell set_driving_cell_kept
   proc set_driving_cell {args} {}
   read_sdc $::env(SDC)
