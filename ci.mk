@@ -8,33 +8,60 @@ SIGNOFF ?= signoff
 CI_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
-CI_STEPS := model checks signoff-slice signoff-top \
+# Two lanes run side by side: the 1.1 GHz revisions, and the 1.2 GHz grade.
+# Within a lane the steps run in order.
+CI_LANES := base grade
+CI_STEPS_base := model checks signoff-slice signoff-top \
   flow-slice gate-slice equiv-slice early-slice floorplan-slice \
   flow-top gate-top equiv-top early-top floorplan-top \
   flow-eco1 gate-eco1 equiv-eco1 flow-eco2 gate-eco2 equiv-eco2
+CI_STEPS_grade := signoff-1g2-slice signoff-1g2-top bench-909-1g2-top \
+  flow-1g2-slice gate-1g2-slice equiv-1g2-slice early-1g2-slice floorplan-1g2-slice \
+  flow-1g2-top gate-1g2-top equiv-1g2-top early-1g2-top floorplan-1g2-top
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 CI_LEF_FILES = $(LEF_FILES)
 CI_TOP_LEF_FILES = $(LEF_FILES) $(SLICE_VIEWS)/qau_slice.lef
+CI_1G2_TOP_LEF_FILES = $(LEF_FILES) $(SLICE_1G2_VIEWS)/qau_slice.lef
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Each step leaves a log, and a mark when it passes that later steps ask for.
 # The flow steps also mark each level as synthesized, placed and routed in
 # this run, so that the checks on a placed level still run when a later
-# stage fails.
+# stage fails. Each lane writes its lines to a file of its own, printed
+# when both have ended.
+define ci_lane
+passed=0; failed=0; \
+for step in $(CI_STEPS_$(1)); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
+    touch $(CI_LOGS)/$$step.pass; passed=$$((passed + 1)); result=PASS; \
+  else \
+    failed=$$((failed + 1)); result=FAIL; \
+    tail -n 15 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+  fi; \
+  echo "$$result  $$step, $$(( $$(date +%s) - start )) s"; \
+done > $(CI_LOGS)/lane_$(1).txt 2>&1; \
+echo "$$passed $$failed" > $(CI_LOGS)/lane_$(1).count
+endef
+
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	    touch $(CI_LOGS)/$$step.pass; passed=$$((passed + 1)); result=PASS; \
+	@begin=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),( $(call ci_lane,$(lane)) ) & ) \
+	wait; \
+	passed=0; failed=0; \
+	for lane in $(CI_LANES); do \
+	  echo "lane $$lane"; \
+	  cat $(CI_LOGS)/lane_$$lane.txt; \
+	  if [ -f $(CI_LOGS)/lane_$$lane.count ]; then \
+	    read lane_passed lane_failed < $(CI_LOGS)/lane_$$lane.count; \
 	  else \
-	    failed=$$((failed + 1)); result=FAIL; \
-	    tail -n 15 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	    lane_passed=0; lane_failed=1; echo "FAIL  lane $$lane did not end"; \
 	  fi; \
-	  echo "$$result  $$step, $$(( $$(date +%s) - start )) s"; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "$$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -146,3 +173,87 @@ ci-equiv-$(1):
 
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call ci_eco_steps,$(revision))))
+
+# The 1.2 GHz grade: its sources, the sign-off of their function, and both
+# levels through detailed routing and GDS
+CI_GRADE_CHECKS ?= lock,design,bench
+
+ci-signoff-1g2-slice:
+	$(MAKE) --no-print-directory 1g2-sources
+	$(SIGNOFF) run signoff/qau_slice_1g2.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_1g2_slice -j $(CI_CORES)
+
+ci-signoff-1g2-top:
+	$(MAKE) --no-print-directory 1g2-sources
+	$(SIGNOFF) run signoff/qau_top_1g2.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_1g2_top -j $(CI_CORES)
+
+# The locked top bench at 909 ps on the grade's RTL, which stands in for the
+# bench of qau_top_1g2 that signoff/pending lists
+ci-bench-909-1g2-top:
+	$(MAKE) --no-print-directory bench-909-top BENCH_909_GRADE=1g2
+
+ci-flow-1g2-slice:
+	$(MAKE) --no-print-directory synth-1g2-slice
+	@touch $(CI_LOGS)/1g2-slice.synthesized
+	$(MAKE) --no-print-directory place-1g2-slice
+	@touch $(CI_LOGS)/1g2-slice.placed
+	$(MAKE) --no-print-directory route-1g2-slice
+	@touch $(CI_LOGS)/1g2-slice.routed
+	$(MAKE) --no-print-directory 1g2-slice
+
+ci-gate-1g2-slice:
+	@test -e $(CI_LOGS)/1g2-slice.routed || { echo "the grade's slice was not routed in this run"; exit 1; }
+	python3 checks/flow_gate.py qau_slice_1g2 $(SLICE_1G2)/route.log
+
+ci-equiv-1g2-slice:
+	@test -e $(CI_LOGS)/flow-1g2-slice.pass || { echo "the grade's slice was not laid out in this run"; exit 1; }
+	$(MAKE) --no-print-directory equiv-1g2-slice
+
+ci-early-1g2-slice:
+	@if test -e $(CI_LOGS)/1g2-slice.placed; then \
+	  design=$(SLICE_1G2)/place.def; \
+	elif test -e $(CI_LOGS)/1g2-slice.synthesized; then \
+	  design=$(SLICE_1G2)/synth.v; \
+	else \
+	  echo "the grade's slice was not synthesized in this run"; exit 1; \
+	fi; \
+	echo "early run on $$design"; \
+	$(SIGNOFF) run signoff/qau_slice_1g2.toml --early $$design --out $(BUILD)/signoff/ci_1g2_slice.early -j $(CI_CORES)
+
+ci-floorplan-1g2-slice:
+	@test -e $(CI_LOGS)/1g2-slice.placed || { echo "the grade's slice was not placed in this run"; exit 1; }
+	GRADE_SETTINGS=$(GRADE_SETTINGS_1g2/qau_slice) python3 checks/floorplan_check.py slice $(SLICE_1G2)/place.def \
+	  --lef $(CI_LEF_FILES) --settings flow/slice/settings.tcl --log $(SLICE_1G2)/place.log
+
+ci-flow-1g2-top:
+	@test -e $(CI_LOGS)/flow-1g2-slice.pass || { echo "the grade's slice views were not built in this run"; exit 1; }
+	$(MAKE) --no-print-directory synth-1g2-top
+	@touch $(CI_LOGS)/1g2-top.synthesized
+	$(MAKE) --no-print-directory place-1g2-top
+	@touch $(CI_LOGS)/1g2-top.placed
+	$(MAKE) --no-print-directory route-1g2-top
+	@touch $(CI_LOGS)/1g2-top.routed
+	$(MAKE) --no-print-directory 1g2-top
+
+ci-gate-1g2-top:
+	@test -e $(CI_LOGS)/1g2-top.routed || { echo "the grade's top was not routed in this run"; exit 1; }
+	python3 checks/flow_gate.py qau_top_1g2 $(TOP_1G2)/route.log
+
+ci-equiv-1g2-top:
+	@test -e $(CI_LOGS)/flow-1g2-top.pass || { echo "the grade's top was not laid out in this run"; exit 1; }
+	$(MAKE) --no-print-directory equiv-1g2-top
+
+ci-early-1g2-top:
+	@if test -e $(CI_LOGS)/1g2-top.placed; then \
+	  design=$(TOP_1G2)/place.def; \
+	elif test -e $(CI_LOGS)/1g2-top.synthesized; then \
+	  design=$(TOP_1G2)/synth.v; \
+	else \
+	  echo "the grade's top was not synthesized in this run"; exit 1; \
+	fi; \
+	echo "early run on $$design"; \
+	$(SIGNOFF) run signoff/qau_top_1g2.toml --early $$design --out $(BUILD)/signoff/ci_1g2_top.early -j $(CI_CORES)
+
+ci-floorplan-1g2-top:
+	@test -e $(CI_LOGS)/1g2-top.placed || { echo "the grade's top was not placed in this run"; exit 1; }
+	GRADE_SETTINGS=$(GRADE_SETTINGS_1g2/qau_top) python3 checks/floorplan_check.py top $(TOP_1G2)/place.def \
+	  --lef $(CI_1G2_TOP_LEF_FILES) --settings flow/top/settings.tcl
