@@ -59,29 +59,37 @@ set pair_net [[[$block findInst core_clk_leaf_0] findITerm A] getNet]
 set strip_net [add_trunk_buffer core_clk_leaf_strip [expr {$trunk_x + $offset}] \
   [expr {[clock_pin_y 0] - $drop + $offset}] $pair_net]
 
-# Registers that launch the buses into the slices hang on a leaf of their
-# own beside the strip leaf, on the same node, so that they are clocked about
-# when the slices' clock pins are, ahead of the strip's tree, and the bus has
-# that much more of the cycle. A grade lists them in bus_launch_patterns.
-set launch_loads {}
-foreach iterm $strip_loads {
-  foreach pattern $bus_launch_patterns {
-    if {[string match $pattern [[$iterm getInst] getName]]} {
-      lappend launch_loads $iterm
-      break
+# Registers that launch the buses into the slices, and the st stages in the
+# channels, hang on leaves of their own beside the strip leaf, on the same
+# node. The bus registers are then clocked ahead of the strip's tree, and the
+# bus has that much more of the cycle. The stages are clocked ahead of the
+# strip too, and their branches up the channels do not make the strip's tree
+# later. A grade lists the bus registers in bus_launch_patterns.
+set own_leaves [list launch $bus_launch_patterns stage [list $st_stage_pattern]]
+set leaf_nets {}
+set leaf_offset $node_offset
+foreach {leaf patterns} $own_leaves {
+  set loads {}
+  foreach iterm $strip_loads {
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+        break
+      }
     }
   }
-}
-set launch_nets {}
-if {[llength $launch_loads] > 0} {
-  set launch_net [add_trunk_buffer core_clk_leaf_launch [expr {$trunk_x + $offset + $node_offset}] \
-    [expr {[clock_pin_y 0] - $drop + $offset}] $pair_net]
-  foreach iterm $launch_loads {
-    $iterm connect $launch_net
+  puts "clock: [llength $loads] registers on the $leaf leaf"
+  if {[llength $loads] == 0} {
+    continue
   }
-  lappend launch_nets $launch_net
+  set net [add_trunk_buffer core_clk_leaf_$leaf [expr {$trunk_x + $offset + $leaf_offset}] \
+    [expr {[clock_pin_y 0] - $drop + $offset}] $pair_net]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  lappend leaf_nets $net
+  set leaf_offset [expr {$leaf_offset + $node_offset}]
 }
-puts "clock: [llength $launch_loads] bus launch registers on a leaf of their own"
 foreach iterm $strip_loads {
   if {[$iterm getNet] eq "NULL"} {
     $iterm connect $strip_net
@@ -96,7 +104,7 @@ create_ndr -name clock_trunk -width "$trunk_layers *2" -spacing "$trunk_layers *
 foreach inst $trunk_cells {
   set_dont_touch [sta::db_inst_to_sta $inst]
 }
-set tree_nets [concat [list $strip_net] $launch_nets]
+set tree_nets [concat [list $strip_net] $leaf_nets]
 foreach net [concat [list $port_net] $trunk_nets] {
   if {$net in $tree_nets} {
     continue

@@ -14,9 +14,9 @@ set scan_region 112.32
 
 # clock tree
 # The bc buses and the slice resets launch from a leaf beside the strip's,
-# about 200 ps ahead of the strip's registers. On the 3.2 um grid the bus to
-# slice 7 takes about 540 ps, which does not fit after a launch at the strip's
-# arrival (run G1).
+# about 115 ps ahead of the strip's registers (354 against 470 ps at SS, run
+# G4). On the 3.2 um grid the bus to slice 7 takes about 540 ps, which does
+# not fit after a launch at the strip's arrival (run G1).
 set bus_launch_patterns {u_gcfg.bc_* u_slot_crossing.bc_slot* u_reset_tree.slice_reset_d2*}
 
 # placement
