@@ -10,7 +10,8 @@ with a failing case were reported. Findings 1 to 12 come from that review.
 Findings 13 to 16 come from a second review of the changed architecture, made
 the same way, and finding 17 from reading the routed slice. The fixes of
 findings 1 to 16 are part of the specification, and that of 17 is in the
-slice's place stage.
+slice's place stage. Findings 18 to 22 come from the review of the 1.2 GHz
+grade and have a table of their own below.
 
 The table names the run of the slice or top testbench, or the sign-off item,
 that covers each finding. Figures that rest on the typical-only SRAM views are
@@ -205,3 +206,109 @@ the bc and st buses over about 900 um of repeated M7 at about 420 ps, the
 latency with its two wire stages, the record widths at SUBBANDS = 9, the top
 die and its pins per edge, hold into the SRAMs at FF, and the cell counts per
 level against the machine.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for the 1.2 GHz grade was reviewed in the same way, from the
+requirements and the architecture with its section on the grade, against the
+budgets at 833 ps and the figures of release 1.0. The specification describes
+the grade as built (section Faster grade at 1.2 GHz). Run G0 is the eco2 RTL
+synthesized and laid out at 833 ps in the base flow, then timed by sign-off.
+The locked top testbench refuses a core_clk of 833 ps, because its vectors are
+made for 909 ps, so the top bench runs at 909 ps on the grade's RTL as our own
+check of its function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 17 30 7 25 18
+
+   * - no.
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - The slice's weight path would fail at 833 ps, and the plan had missed
+       it.
+     - 54 weight-path endpoints of eco2 lie within 76 ps at sign-off
+       (w_delay to r_ratio +52.6 ps, r_ratio to lane 6 +52.8 ps at 909 ps),
+       about -23 ps at 833 ps. The A to O cycle that the plan named has more
+       than 130 ps spare.
+     - high
+     - None. The plan was to move the delay log-ratio one stage earlier,
+       but the slice synthesized and laid out at 833 ps closed the path
+       without it, and the update loop too (run G0). The weight path keeps
+       its stages and the slice's RTL is that of eco2.
+     - slice sign-off setup at SS of qau_slice_1g2 (run G0 gave +62.0 ps on
+       the weight path at 833 ps without the change), and the slice bench on
+       the grade
+   * - 19
+     - The st buses cannot close at 833 ps by repeater Vt.
+     - The st_bytes[15] of slice 6 leaves the slice at 630 ps, and 11
+       repeaters with M7 take 613 ps with no logic, +19.3 ps at 909 ps and
+       about -57 ps at 833 ps. The M7 RC alone takes 21 to 43 ps a stage,
+       and the register in front of the adder that the plan proposed
+       already exists.
+     - high
+     - One register stage on every st bit, with the counters read and
+       cleared one edge later. A read covers the same records as before and
+       gcfg_rdata leaves in the same cycle. Run G0 failed here by -60.8 ps
+       (g_slice[7] st_class[2]). The stages stand in channel 0 or 1 on the
+       strip's clock tree, since stages further north made the whole strip
+       late (run G2).
+     - sign-off setup of qau_top_1g2 on the st paths, and the top bench at
+       909 ps on the grade's RTL
+   * - 20
+     - The bc buses fail at 833 ps, and the plan named no measure.
+     - bc_data to slice 7 has +30.6 ps at 909 ps and -45.4 ps at 833 ps,
+       bc_index -34.8 ps, bc_valid -13.4 ps and bc_slot -9.7 ps. bc_data and
+       bc_index launch behind u_bc_gate about 57 ps after the strip's mean
+       arrival.
+     - high
+     - bc_index and bc_data load through an enable on the ungated clock, and
+       u_bc_gate is removed, which wins back about 57 ps. The slice pins see
+       the same value in every cycle. Run G0, still gated, passed bc_index[0]
+       to slice 7 by +2.7 ps. On the 3.2 um grid of finding 21 the bus takes
+       about 540 ps, so the bc registers and the slice resets also launch
+       from a clock leaf of their own, about 115 ps ahead of the strip, and
+       the bus repeaters are SLVT (runs G1 to G4).
+     - sign-off setup of qau_top_1g2 on the bc paths, and the top bench at
+       909 ps on the grade's RTL
+   * - 21
+     - The planned fix of the top's IR drop, wider M7 straps or a denser M8
+       feed, cannot be built.
+     - The strap check reads 0.97%, about 1.06% with 9% more power, over the
+       top's share of 1.0%. The M7 straps are already 0.544 um, the widest
+       in the kit's width table, and the M8 pitch belongs to the SoC
+       floorplan.
+     - medium
+     - M7 straps 3.2 um apart instead of 3.6 um, 12.5% more conductance for
+       about 0.94%, set before the buses are timed on that grid. The M8
+       feed pitch stays at 30 um.
+     - the strap check and IR sum of the grade, and sign-off ir of
+       qau_top_1g2
+   * - 22
+     - The slice's flow SDC times scan_en at the core period.
+     - scan_en has an input delay of 500 ps in the flow, +5.1 ps at
+       placement at 909 ps and about -71 ps at 833 ps. The flow would spend
+       cells on a path that switches only in shift at 10 ns, or CI would
+       fail on it.
+     - medium
+     - The slice's flow SDC bounds scan_en by the shift budget, 7,000 ps
+       (10 ns less the 30% port budget), as the top's does, with its written
+       reason. Sign-off's modes still hold it by case analysis.
+     - the slice's placed timing and flow gate, and sign-off shift timing
+       of qau_slice_1g2
+
+The review of the grade also worked through these and found them sound: the
+estimate for the update loop, the latency of 10
+cycles and the round of 1,034 cycles, the slice's fb and al shares at 833 ps
+(408 and 358 ps), the slice's st share (308 ps against 241 ps used), the SRAM
+paths (a macro minimum period of 157 ps, and A to O at +346 ps at placement),
+the clock-gate enable of bc_valid in the slice, the strip's counter adds and
+clear path, the tmg crossing and the reset lengths, which are counted in
+cycles, the port register window (41.7 ps against 20.4 ps), the slice's
+worst-bank IR (1.21%), the IR sum (about 2.15%), the SLVT headroom, and the
+timing of shift mode at 10 ns.

@@ -58,6 +58,28 @@ constant. An SoC that treated alK_data[0] as a constant for the earlier
 revisions must time it for eco2. Bits 3:1 of QOS_RSP, bits 13:0 of ALLOC and
 bit 78 of both stay zero in every revision.
 
+The 1.2 GHz grade
+-----------------
+
+For the SoC's faster grade we deliver the unit once more, laid out anew with
+core_clk at 833 ps (``make 1g2``, sources from ``grade/1g2.patch`` on top of
+eco2). Its function is that of eco2, and it has the pins, outline, SRAM
+macros, layers, port budgets in picoseconds, M8 feed pitch and IR shares of
+release 1.0, so it drops into the same floorplan. Every port shows the same
+cycles as eco2: 10 cycles from fb to al, a round of 1,034 cycles, and the
+same counter, curve and slot timing (specification, Faster grade at
+1.2 GHz).
+
+Inside, the st buses take two cycles from a slice to the strip, since each
+has one register stage in a channel, and the counters are read one edge later
+to match. The top's M7 straps stand 3.2 um apart instead of 3.6 um, which the
+SoC sees only in the top's LEF, and the slice's feed points move with them.
+The grade's hand-off folders are ``build/handoff/1g2/qau_slice`` and
+``build/handoff/1g2/qau_top``, with the grade's own constraints. The top's
+timing views of the grade are written from its own constraints, as those of
+release 1.0. The locked top testbench runs at 909 ps only, so the grade's top
+is checked by it at that period (``make bench-909-top``).
+
 Hand-off views
 --------------
 

@@ -395,10 +395,12 @@ delay of the record exceeds a non-zero budget.
 
 The strip holds a 48-bit served-byte counter and a 32-bit violation counter
 for each slice and each of the eight classes. The st bus takes one cycle from
-any slice to the strip. A counter is read and cleared by one gcfg read
-(interface specification, sections Counters and Global configuration). The
-read returns the value from before the cycle in which the clear takes effect,
-and the counter restarts from the increment of that cycle. Under full traffic
+any slice to the strip. In the 1.2 GHz grade a register stage makes it two
+cycles (section `Faster grade at 1.2 GHz`_). A counter is read and cleared by
+one gcfg read (interface specification, sections Counters and Global
+configuration). The read returns the value from before the cycle in which the
+clear takes effect, and the counter restarts from the increment of that
+cycle. Under full traffic
 the sum of the reads then equals the sum of the events. The counters saturate
 at all ones instead of wrapping. At one violation in each cycle a violation
 counter would wrap after 3.9 s.
@@ -819,6 +821,265 @@ and QoS words, which sit in the SRAMs and not in cells, so the planned size
 is corrected to about 7,800 cells a slice. The function is neither padded
 nor cut to reach the old figure. The strip synthesizes to about 22,000 cells,
 close to its estimate of 20,000, because its 128 counters are registers.
+
+Faster grade at 1.2 GHz
+-----------------------
+
+The 1.2 GHz grade is the unit for a faster SoC, with core_clk at 833 ps. Its
+function is that of the eco2 revision, the base design with both ECOs, and it
+drops into the same SoC floorplan. The outlines, macros, pin sides, routing
+layers, channels and grid are those of release 1.0, and so are the port
+budgets in picoseconds (360 ps in and 410 ps out at the top, and in the slice
+400 ps for fb, 450 ps for al and 500 ps for bc, st and core_rst), the IR split
+(1.5% in the slice and 1.0% at the top, 2.5% in all), the M8 feed pitch of
+30 um and the limit of 28% SLVT. tmg_clk and the shift mode at 10 ns are
+unchanged. The grade is laid out anew from synthesis as two more levels,
+``qau_slice_1g2`` and ``qau_top_1g2``, with the flow scripts of the base and
+the top's own settings in ``flow/top/settings_1g2.tcl``.
+
+Every port shows the same cycles as in eco2. A record takes 10 cycles in a
+slice and from pin to pin, a round of 1,024 records takes 1,034 cycles, a gcfg
+read is answered in the cycle launched by the third edge after it, and the
+counters, curve writes and slot strobe keep the timing of the interface
+specification. A 125 us slot now holds 125,000 / (1,034 x 0.833), about 145
+rounds.
+
+Budgets at 833 ps
+^^^^^^^^^^^^^^^^^
+
+Setup is timed against the period less the 25 ps uncertainty, 808 ps. The
+budgets outside each level keep their picoseconds, so the share inside a level
+shrinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - path or figure
+     - at 833 ps
+     - derivation
+   * - top gcfg inputs and outputs, inside the top
+     - 448 and 398 ps
+     - 833 - 360 - 25 and 833 - 410 - 25
+   * - slice fb input and al output, inside the slice
+     - 408 and 358 ps
+     - 833 - 400 - 25 and 833 - 450 - 25
+   * - slice bc and core_rst inputs and st outputs, inside the slice
+     - 308 ps
+     - 833 - 500 - 25. The st outputs use about 241 ps of it.
+   * - st bus from slice 6 or 7 to the strip in one cycle
+     - about -57 ps
+     - The slice's port registers are clocked at the mean arrival, about
+       389 ps, and the event leaves the slice pin at about 630 ps. One M7
+       span of 11 repeaters takes about 613 ps with no logic, to 1,243 ps,
+       and the strip register needs it by 833 + 389 - 25 - 10 (setup) =
+       1,187 ps. A stage about halfway gives each half a cycle of its own
+       for about 300 ps of wire.
+   * - bc bus to slice 7
+     - 57 ps lost to the gated launch
+     - bc_data and bc_index were launched behind u_bc_gate at about 447 ps,
+       57 ps after the strip's mean arrival of about 390 ps. From +30.6 ps
+       at 909 ps, bc_data would have about -45 ps at 833 ps. A launch on the
+       ungated clock wins the 57 ps back.
+   * - scan_en in the slice's flow
+     - 7,000 ps
+     - 10 ns of the shift period less the 30% port budget
+   * - IR along the top's M7 straps
+     - about 0.94% of 1.0%
+     - Power rises by 909 / 833, about 9%, and the 0.97% of release 1.0
+       with straps 3.6 um apart becomes about 1.06%. At 3.2 um the straps
+       have 12.5% more conductance, which gives about 0.94%.
+   * - IR of the slice's worst bank, and the sum of both levels
+     - about 1.21% of 1.5%, about 2.2% of 2.5%
+     - 1.11% of release 1.0 with 9% more power, and at most 1.21% + 0.94%
+   * - hold
+     - 5 ps floor, 41.7 ps window
+     - Flat hold at FF keeps its 5 ps floor, and each port register lies
+       within 5% of 833 ps of the mean arrival.
+
+Changes and their reasons
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We first synthesized the eco2 RTL at 833 ps, laid it out in the base flow and
+timed both levels with sign-off (run G0). Each change answers a line of that
+run's reports or a finding of the grade's design review (findings 18 to 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - One register stage on every st bit of each slice
+       (``qau_st_stage``), with the counters read and cleared one edge
+       later
+     - Sign-off of G0 failed setup by -60.8 ps from g_slice[7] st_class[2]
+       to g_counters[7].u_counters.event_class[2], with 6 endpoints
+       failing. Repeater Vt cannot win this back, since the M7 RC alone
+       takes 21 to 43 ps a stage.
+   * - bc_index and bc_data launched from registers with an enable on the
+       ungated clock, and u_bc_gate removed
+     - G0 passed bc_index[0] to g_slice[7] by only +2.7 ps, launched behind
+       u_bc_gate, which costs about 57 ps of the bus.
+   * - The top's M7 straps 3.2 um apart instead of 3.6 um, set in the
+       grade's top settings before the buses are placed and timed
+     - Finding 21. The straps are already at M7's widest, 0.544 um, and the
+       M8 feed pitch belongs to the SoC. Denser straps take bus tracks.
+   * - scan_en bounded by the shift budget, 7,000 ps, in the slice's flow
+       SDC, as in the top's
+     - Finding 22. At 500 ps from the south edge it reads about -71 ps at
+       833 ps, and the flow would repair a path that only switches at
+       10 ns. Sign-off's modes are unchanged.
+
+The layout of the grade settled in six more runs of the top (G1 to G6,
+``runs/README.rst``), each of which answered a failing line of the one
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - layout measure
+     - reason
+   * - The stage of slice k stands in channel min((k - 1) / 2, 1), where
+       channel c lies between slices c and c + 1, in place of that
+       channel's repeater. Slices 1 and 2 put their stages in channel 0 and
+       slices 3 to 7 in channel 1. The bus of slice 0 crosses no channel,
+       and its stage is placed in the strip.
+     - In G2 the stages stood halfway along each bus, up to channel 3, on
+       the strip's tree, and the tree's branches that far north made the
+       whole strip 40 ps later than the slices' registers, 43.5 ps off
+       against the window of 41.7 ps. From channel 1 the half from slice 7
+       still has more than 100 ps to spare.
+   * - The stages hang on a clock leaf of their own beside the strip's leaf,
+       on the same node, and the tree builder takes it up to the channels.
+     - On the strip's tree, even the stages of channel 1 left the slices'
+       registers up to 20 ps early against the strip's mean at FF, which
+       the al outputs' hold paid for, 0.5 ps on sign-off's parasitics in
+       G5. On a leaf of their own, whose tree reaches the channels, they
+       are clocked about when the strip is (491 ps against the strip's mean
+       of 459 ps at SS in G6), and the strip's own tree is as in the base.
+   * - The gate of stage_valid's reset stands beside the stage in front of
+       it, and the inverter that synthesis puts behind the QN of the flop
+       stands beside it behind.
+     - Left to the placer, the inverter behind slice 7's stage went into the
+       port column beside slice 1, and its wire there ended as the one
+       router violation of G3.
+   * - bc_index, bc_data, bc_valid, bc_slot and the slice resets launch
+       from a clock leaf of their own beside the strip's leaf, on the same
+       node, about 115 ps ahead of the strip's registers (354 ps against
+       470 ps at SS in G4).
+     - On the 3.2 um grid the bus to slice 7 takes about 540 ps. Launched
+       on the strip's tree at 463 ps, bc_index[1] to slice 7 missed by
+       78 ps in G1.
+   * - The bus repeaters are SLVT (BUFx8_ASAP7_75t_SL).
+     - With LVT repeaters of 56 to 70 ps a stage, bc_index[0] to slice 7
+       passed by 6.0 ps on sign-off's parasitics in G3, and by 24.1 ps with
+       SLVT in G4.
+   * - Hold is repaired to 8 ps at the top, against 5 ps in the base.
+     - Hold at FF read 4.1 ps on sign-off's parasitics at a margin of 5 ps
+       in G3, under the 5 ps floor of the flat timing.
+
+The top's scan chains take the strip's west half first, then each slice
+pitch (112.32 um) in turn from the south, and the strip's east half last, so
+that the stage flops do not pull a chain back and forth along the die and a
+chain starts and ends near its scan ports.
+
+What stays as in eco2
+^^^^^^^^^^^^^^^^^^^^^
+
+The slice's RTL is that of eco2. The review expected the weight path
+(finding 18) and the update loop to fail at 833 ps, from their slacks at
+909 ps less 76 ps. Synthesized and laid out at 833 ps, the slice closed both
+in run G0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path in the slice, run G0
+     - slack
+   * - weight path, r_ratio[3] to lane[6] l_weight[6], sign-off at SS
+     - +62.0 ps
+   * - worst setup, at a bc_data input, sign-off at SS
+     - +60.8 ps
+   * - worst hold, sign-off at FF
+     - +7.4 ps
+   * - update loop, bypass_o to state_u, flow
+     - +62.9 ps
+
+The weight path therefore keeps its stages, and ECO 1's rounding stays as it
+is. No report called for an RTL change in the slice, so none was made.
+
+Counter cycles with the st stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the grade the st bus takes two cycles from a slice to the strip. Edge n
+samples a record at the fb pins, and the slice's st port registers launch its
+event at n + 10 as before. Edge m samples a gcfg read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - eco2
+     - grade
+   * - g_slice[k].u_st_stage.stage_*
+     - none
+     - n + 11
+   * - strip capture (event_*) and counter update
+     - n + 11 and n + 12
+     - n + 12 and n + 13
+   * - counter sampled and cleared
+     - m + 1, into the read stage
+     - m + 2, into response_data
+   * - gcfg_rvalid, gcfg_rdata
+     - m + 3
+     - m + 3
+
+A read returns the increments up to the edge before its clear, and the
+counter restarts from the increment of the clear edge (interface
+specification, section Counters). In eco2 the clear is at m + 1, so a read
+holds the events of records with n + 12 <= m. In the grade it is at m + 2,
+and a read holds those with n + 13 <= m + 1. Both mean n <= m - 12, and in
+both the event of record m - 11 falls on the clear edge and is the restart
+value. A read therefore covers exactly the same records from the same
+starting value, and saturates at the same point. Of two reads of one counter
+at m and m + 1, for example, the second returns record m - 11 alone in both.
+
+The read stage at m + 1 now holds the decoded address instead of the data,
+so there are still three registers from request to pin, and gcfg_rdata leaves
+in the cycle launched by m + 3 (interface specification, section Global
+configuration). A curve read now samples its point at m + 2. A point could
+change at m + 1 only by a write sampled at m, which cannot be, since the
+request sampled at m is the read, or by a reset, which also kills the read.
+The value is the same.
+
+Only stage_valid is reset, synchronously by strip_reset, like the strip's
+event_valid. Say the slice first samples core_rst high at edge e and the
+strip samples strip_reset high at edges e + 1 to r. Each register on the st
+path drops an event at an edge where it samples strip_reset (the counter by
+clearing), and an event meets these registers at consecutive edges, so in
+both designs it counts only if n + 11 > r. The reset of stage_valid matters
+for a one-cycle reset with test_mode high, where the slice still launches an
+event at edge e (interface specification, section Resets). eco2 drops it at
+event_valid and the grade at stage_valid, and without that reset it would
+reach event_valid at e + 2, after the reset, and be counted. A read that
+survives sees no reset edge from m + 1 to m + 3, and one that a reset kills
+dies at the same edge in both.
+
+bc launch
+^^^^^^^^^
+
+In eco2 u_bc_gate latched curve_write while core_clk was low and passed the
+edge that ends the cycle in which curve_write is high. The grade's bc_index
+and bc_data are on core_clk and load only when curve_write is high, at
+exactly that edge, and hold at every other edge. The slice pins therefore see
+the same value in every cycle, including the unknown value before the first
+write, since neither design resets these registers. bc_valid and bc_slot were
+never gated, so the windows of the interface specification (sections Curve
+writes and Slot strobe at the top) hold as before. In shift the gate passed
+every edge through its test enable, and the new registers take every edge
+anyway.
 
 Test plan
 ---------
