@@ -59,9 +59,9 @@ define signoff_grade
 SIGNOFF_RUNS += $(1)/slice_full $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS)) $(1)/top_full
 SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice_$(1).toml
 SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top_$(1).toml
+# The bank windows of the bank_hot run are times, so the grade has its own.
 $(foreach run,$(SIGNOFF_BANK_RUNS),
-SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(run).toml -D settings=signoff/qau_slice_$(1)_common.toml \
-  -D level=qau_slice_$(1) --only power,ir)
+SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(subst slice_,slice_$(1)_,$(run)).toml --only power,ir)
 
 SIGNOFF_SCRIPTS += $(addprefix $(1)/,equiv-slice equiv-top bench-909-top scan-sim-slice scan-sim-top vt-mix-slice \
   vt-mix-top fourstate flat-timing ir-sum ir-straps)
