@@ -62,9 +62,9 @@ set strip_net [add_trunk_buffer core_clk_leaf_strip [expr {$trunk_x + $offset}] 
 # Registers that launch the buses into the slices, and the st stages in the
 # channels, hang on leaves of their own beside the strip leaf, on the same
 # node. The bus registers are then clocked ahead of the strip's tree, and the
-# bus has that much more of the cycle. The stages are clocked ahead of the
-# strip too, and their branches up the channels do not make the strip's tree
-# later. A grade lists the bus registers in bus_launch_patterns.
+# bus has that much more of the cycle. The stages' branches up the channels
+# then stay out of the strip's own tree, which they would make later. A grade
+# lists the bus registers in bus_launch_patterns.
 set own_leaves [list launch $bus_launch_patterns stage [list $st_stage_pattern]]
 set leaf_nets {}
 set leaf_offset $node_offset
