@@ -41,6 +41,20 @@ qau_slice-eco2,setup_slack_ns,0.044296
 qau_slice-eco2,synth_cells,7820
 qau_slice-eco2,timed_endpoints,11786
 qau_slice-eco2,wire_length_um,153411
+qau_slice_1g2,bench_latency_cycles,10
+qau_slice_1g2,bench_round_cycles,1034
+qau_slice_1g2,cell_area_um2,1625.79
+qau_slice_1g2,core_area_um2,20612.6
+qau_slice_1g2,die_area_um2,21275.1
+qau_slice_1g2,excepted_endpoints,0
+qau_slice_1g2,exceptions,2
+qau_slice_1g2,hold_slack_ns,0.007428
+qau_slice_1g2,period_ns,0.833
+qau_slice_1g2,power_mw,28.129
+qau_slice_1g2,setup_slack_ns,0.06083
+qau_slice_1g2,synth_cells,8113
+qau_slice_1g2,timed_endpoints,11786
+qau_slice_1g2,wire_length_um,154246
 qau_top,bench_latency_cycles,10
 qau_top,bench_round_cycles,1034
 qau_top,cell_area_um2,4743.56
