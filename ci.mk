@@ -8,16 +8,18 @@ SIGNOFF ?= signoff
 CI_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
-# Two lanes run side by side: the 1.1 GHz revisions, and the 1.2 GHz grade.
-# Within a lane the steps run in order.
-CI_LANES := base grade
-CI_STEPS_base := model checks signoff-slice signoff-top \
-  flow-slice gate-slice equiv-slice early-slice floorplan-slice \
+# Three lanes run side by side: the 1.1 GHz revisions' layouts, the 1.2 GHz
+# grade's layouts, and the sign-off of the sources with the checks of the
+# grade's layouts that do not wait for its top's routing. Within a lane the
+# steps run in order, and a step that needs another lane's work waits for
+# that lane's mark (ci_wait).
+CI_LANES := base grade checks
+CI_STEPS_base := flow-slice gate-slice equiv-slice early-slice floorplan-slice \
   flow-top gate-top equiv-top early-top floorplan-top \
   flow-eco1 gate-eco1 equiv-eco1 flow-eco2 gate-eco2 equiv-eco2
-CI_STEPS_grade := signoff-1g2-slice signoff-1g2-top bench-909-1g2-top \
-  flow-1g2-slice gate-1g2-slice equiv-1g2-slice early-1g2-slice floorplan-1g2-slice \
-  flow-1g2-top gate-1g2-top equiv-1g2-top early-1g2-top floorplan-1g2-top
+CI_STEPS_grade := sources-1g2 flow-1g2-slice flow-1g2-top gate-1g2-top equiv-1g2-top equiv-1g2-slice
+CI_STEPS_checks := model checks signoff-slice signoff-top signoff-1g2-slice signoff-1g2-top bench-909-1g2-top \
+  gate-1g2-slice early-1g2-slice floorplan-1g2-slice early-1g2-top floorplan-1g2-top
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 CI_LEF_FILES = $(LEF_FILES)
@@ -41,6 +43,7 @@ for step in $(CI_STEPS_$(1)); do \
     failed=$$((failed + 1)); result=FAIL; \
     tail -n 15 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
   fi; \
+  touch $(CI_LOGS)/$$step.done; \
   echo "$$result  $$step, $$(( $$(date +%s) - start )) s"; \
 done > $(CI_LOGS)/lane_$(1).txt 2>&1; \
 echo "$$passed $$failed" > $(CI_LOGS)/lane_$(1).count
@@ -174,21 +177,38 @@ ci-equiv-$(1):
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call ci_eco_steps,$(revision))))
 
+# A step of one lane waits until a file of another lane's exists, or fails
+# after CI_WAIT_S: $(1) the files, any of which ends the wait
+CI_WAIT_S ?= 5400
+define ci_wait
+	@waited=0; \
+	until ls $(addprefix $(CI_LOGS)/,$(1)) 2> /dev/null | grep -q .; do \
+	  if [ $$waited -ge $(CI_WAIT_S) ]; then echo "waited $$waited s for $(1)"; exit 1; fi; \
+	  sleep 10; waited=$$((waited + 10)); \
+	done
+endef
+
 # The 1.2 GHz grade: its sources, the sign-off of their function, and both
 # levels through detailed routing and GDS
 CI_GRADE_CHECKS ?= lock,design,bench
 
-ci-signoff-1g2-slice:
+ci-sources-1g2:
 	$(MAKE) --no-print-directory 1g2-sources
+
+ci-signoff-1g2-slice:
+	$(call ci_wait,sources-1g2.done)
+	@test -e $(CI_LOGS)/sources-1g2.pass || { echo "the grade's sources were not built in this run"; exit 1; }
 	$(SIGNOFF) run signoff/qau_slice_1g2.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_1g2_slice -j $(CI_CORES)
 
 ci-signoff-1g2-top:
-	$(MAKE) --no-print-directory 1g2-sources
+	$(call ci_wait,sources-1g2.done)
+	@test -e $(CI_LOGS)/sources-1g2.pass || { echo "the grade's sources were not built in this run"; exit 1; }
 	$(SIGNOFF) run signoff/qau_top_1g2.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_1g2_top -j $(CI_CORES)
 
 # The locked top bench at 909 ps on the grade's RTL, which stands in for the
 # bench of qau_top_1g2 that signoff/pending lists
 ci-bench-909-1g2-top:
+	$(call ci_wait,sources-1g2.done)
 	$(MAKE) --no-print-directory bench-909-top BENCH_909_GRADE=1g2
 
 ci-flow-1g2-slice:
@@ -201,6 +221,7 @@ ci-flow-1g2-slice:
 	$(MAKE) --no-print-directory 1g2-slice
 
 ci-gate-1g2-slice:
+	$(call ci_wait,flow-1g2-slice.done)
 	@test -e $(CI_LOGS)/1g2-slice.routed || { echo "the grade's slice was not routed in this run"; exit 1; }
 	python3 checks/flow_gate.py qau_slice_1g2 $(SLICE_1G2)/route.log
 
@@ -209,6 +230,7 @@ ci-equiv-1g2-slice:
 	$(MAKE) --no-print-directory equiv-1g2-slice
 
 ci-early-1g2-slice:
+	$(call ci_wait,flow-1g2-slice.done)
 	@if test -e $(CI_LOGS)/1g2-slice.placed; then \
 	  design=$(SLICE_1G2)/place.def; \
 	elif test -e $(CI_LOGS)/1g2-slice.synthesized; then \
@@ -220,6 +242,7 @@ ci-early-1g2-slice:
 	$(SIGNOFF) run signoff/qau_slice_1g2.toml --early $$design --out $(BUILD)/signoff/ci_1g2_slice.early -j $(CI_CORES)
 
 ci-floorplan-1g2-slice:
+	$(call ci_wait,flow-1g2-slice.done)
 	@test -e $(CI_LOGS)/1g2-slice.placed || { echo "the grade's slice was not placed in this run"; exit 1; }
 	GRADE_SETTINGS=$(GRADE_SETTINGS_1g2/qau_slice) python3 checks/floorplan_check.py slice $(SLICE_1G2)/place.def \
 	  --lef $(CI_LEF_FILES) --settings flow/slice/settings.tcl --log $(SLICE_1G2)/place.log
@@ -243,6 +266,7 @@ ci-equiv-1g2-top:
 	$(MAKE) --no-print-directory equiv-1g2-top
 
 ci-early-1g2-top:
+	$(call ci_wait,1g2-top.placed flow-1g2-top.done)
 	@if test -e $(CI_LOGS)/1g2-top.placed; then \
 	  design=$(TOP_1G2)/place.def; \
 	elif test -e $(CI_LOGS)/1g2-top.synthesized; then \
@@ -254,6 +278,7 @@ ci-early-1g2-top:
 	$(SIGNOFF) run signoff/qau_top_1g2.toml --early $$design --out $(BUILD)/signoff/ci_1g2_top.early -j $(CI_CORES)
 
 ci-floorplan-1g2-top:
+	$(call ci_wait,1g2-top.placed flow-1g2-top.done)
 	@test -e $(CI_LOGS)/1g2-top.placed || { echo "the grade's top was not placed in this run"; exit 1; }
 	GRADE_SETTINGS=$(GRADE_SETTINGS_1g2/qau_top) python3 checks/floorplan_check.py top $(TOP_1G2)/place.def \
 	  --lef $(CI_1G2_TOP_LEF_FILES) --settings flow/top/settings.tcl
