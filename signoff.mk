@@ -11,32 +11,38 @@ REVISIONS ?= base eco1 eco2 1g2
 SIGNOFF_ECO_REVISIONS = $(filter $(ECO_REVISIONS),$(REVISIONS))
 SIGNOFF_GRADES = $(filter $(GRADES),$(REVISIONS))
 
-# Runs of the sign-off command, in order: each level's whole run, and
-# between them the slice's runs of its bank workloads, one for each
+# Runs of the sign-off command, revision by revision in the order of
+# REVISIONS: each level's whole run, one at a time, and between them the
+# slice's runs of its bank workloads, one for each
 # signoff/qau_slice_bank*.toml. These judge power and IR drop alone, so their
 # best verdict is SIGNOFF PARTIAL, and they pass when every check that they
-# ran passed.
+# ran passed. A revision's bank runs go side by side, each on
+# SIGNOFF_BANK_CORES, under the name PREFIX/slice_banks in the lists below.
+SIGNOFF_BANK_CORES ?= 2
 SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml))
-SIGNOFF_RUNS := $(if $(filter base,$(REVISIONS)),slice_full $(SIGNOFF_BANK_RUNS) top_full)
+SIGNOFF_RUNS_base := slice_full $(if $(SIGNOFF_BANK_RUNS),slice_banks) top_full
+SIGNOFF_BANK_GROUP_slice_banks := $(SIGNOFF_BANK_RUNS)
 SIGNOFF_ARGS_slice_full := signoff/qau_slice.toml
 SIGNOFF_ARGS_top_full := signoff/qau_top.toml
 $(foreach run,$(SIGNOFF_BANK_RUNS),$(eval SIGNOFF_ARGS_$(run) := signoff/qau_$(run).toml --only power,ir))
 
-# The project's own scripts. Flat timing and the IR sum read the runs above.
-SIGNOFF_SCRIPTS := $(if $(filter base,$(REVISIONS)),scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps)
+# The project's own scripts, after a revision's runs. Flat timing and the IR
+# sum read the runs above.
+SIGNOFF_SCRIPTS_base := scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
 
 # An ECO revision's runs and scripts go under its name. Its bank runs take
 # the revision's settings, and its scripts read its slice, its RTL and its
 # runs. The top's own layout is the base's, so its Vt mix is not run again.
 define signoff_revision
-SIGNOFF_RUNS += $(1)/slice_full $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS)) $(1)/top_full
+SIGNOFF_RUNS_$(1) := $(1)/slice_full $(if $(SIGNOFF_BANK_RUNS),$(1)/slice_banks) $(1)/top_full
+SIGNOFF_BANK_GROUP_$(1)/slice_banks := $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS))
 SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice-$(1).toml
 SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top-$(1).toml
 $(foreach run,$(SIGNOFF_BANK_RUNS),
 SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(run).toml -D settings=signoff/qau_slice_revision.toml \
   -D level=qau_slice-$(1) -D revision=$(1) --only power,ir)
 
-SIGNOFF_SCRIPTS += $(addprefix $(1)/,equiv scan-sim-slice scan-sim-top vt-mix-slice fourstate flat-timing ir-sum ir-straps)
+SIGNOFF_SCRIPTS_$(1) := $(addprefix $(1)/,equiv scan-sim-slice scan-sim-top vt-mix-slice fourstate flat-timing ir-sum ir-straps)
 SIGNOFF_MAKE_$(1)/equiv := equiv-$(1)
 SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice
 SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice
@@ -56,14 +62,15 @@ $(foreach revision,$(SIGNOFF_ECO_REVISIONS),$(eval $(call signoff_revision,$(rev
 # A grade's levels are laid out anew, so it has its own configurations and
 # runs every script on its own layouts, the top's Vt mix too.
 define signoff_grade
-SIGNOFF_RUNS += $(1)/slice_full $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS)) $(1)/top_full
+SIGNOFF_RUNS_$(1) := $(1)/slice_full $(if $(SIGNOFF_BANK_RUNS),$(1)/slice_banks) $(1)/top_full
+SIGNOFF_BANK_GROUP_$(1)/slice_banks := $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS))
 SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice_$(1).toml
 SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top_$(1).toml
 # The bank windows of the bank_hot run are times, so the grade has its own.
 $(foreach run,$(SIGNOFF_BANK_RUNS),
 SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(subst slice_,slice_$(1)_,$(run)).toml --only power,ir)
 
-SIGNOFF_SCRIPTS += $(addprefix $(1)/,equiv-slice equiv-top bench-909-top scan-sim-slice scan-sim-top vt-mix-slice \
+SIGNOFF_SCRIPTS_$(1) := $(addprefix $(1)/,equiv-slice equiv-top bench-909-top scan-sim-slice scan-sim-top vt-mix-slice \
   vt-mix-top fourstate flat-timing ir-sum ir-straps)
 SIGNOFF_MAKE_$(1)/equiv-slice := equiv-$(1)-slice
 SIGNOFF_MAKE_$(1)/bench-909-top := bench-909-top BENCH_909_GRADE=$(1)
@@ -98,26 +105,60 @@ export signoff_checks_passed
 
 # A run's log goes beside its folder, which the command empties first. Only
 # SIGNOFF PASS on the last line passes, and SIGNOFF OPEN is not signed off.
+# The command line of run $(1) on $(2) cores, which writes the run's line of
+# the summary to RUN.result.
+define signoff_command
+rm -f $(SIGNOFF_DIR)/$(1).result; \
+$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) --out $(SIGNOFF_DIR)/$(1) -j $(2) \
+  > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
+case "$$verdict" in \
+  "SIGNOFF PASS"*) result=PASS ;; \
+  "SIGNOFF OPEN"*) result=OPEN ;; \
+  "SIGNOFF PARTIAL"*) \
+    if [ -n "$(filter $(SIGNOFF_BANK_RUNS),$(notdir $(1)))" ] \
+      && $(PYTHON) -c "$$signoff_checks_passed" $(SIGNOFF_DIR)/$(1)/report.json; then \
+      result=PASS; \
+    else \
+      result=FAIL; \
+    fi ;; \
+  *) result=FAIL ;; \
+esac; \
+echo "$$result  $(1): $$verdict" > $(SIGNOFF_DIR)/$(1).result
+endef
+
+# Each run's line goes to the summary in the order of the lists, and a run
+# that left no line fails.
+define signoff_results
+for run in $(1); do \
+  cat $(SIGNOFF_DIR)/$$run.result 2>/dev/null || echo "FAIL  $$run: no verdict"; \
+done >> $(SIGNOFF_SUMMARY)
+endef
+
+# one whole run
 define signoff_run
 	@echo "sign-off run $(1)"
 	$(if $(findstring /,$(1)),@mkdir -p $(dir $(SIGNOFF_DIR)/$(1)))
-	@$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_CORES) \
-	  > $(SIGNOFF_DIR)/$(1).log 2>&1; \
-	verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
-	case "$$verdict" in \
-	  "SIGNOFF PASS"*) result=PASS ;; \
-	  "SIGNOFF OPEN"*) result=OPEN ;; \
-	  "SIGNOFF PARTIAL"*) \
-	    if [ -n "$(filter $(SIGNOFF_BANK_RUNS),$(notdir $(1)))" ] \
-	      && $(PYTHON) -c "$$signoff_checks_passed" $(SIGNOFF_DIR)/$(1)/report.json; then \
-	      result=PASS; \
-	    else \
-	      result=FAIL; \
-	    fi ;; \
-	  *) result=FAIL ;; \
-	esac; \
-	echo "$$result  $(1): $$verdict" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_command,$(1),$(SIGNOFF_CORES)); $(call signoff_results,$(1))
 
+endef
+
+# a revision's bank runs, side by side
+define signoff_banks
+	@echo "sign-off runs $(1), side by side"
+	@mkdir -p $(sort $(dir $(addprefix $(SIGNOFF_DIR)/,$(1))))
+	@$(foreach run,$(1),( $(call signoff_command,$(run),$(SIGNOFF_BANK_CORES)) ) & ) wait; \
+	$(call signoff_results,$(1))
+
+endef
+
+define signoff_step
+$(if $(SIGNOFF_BANK_GROUP_$(1)),$(call signoff_banks,$(SIGNOFF_BANK_GROUP_$(1))),$(call signoff_run,$(1)))
+endef
+
+# a revision's runs, then its scripts
+define signoff_revision_steps
+$(foreach run,$(SIGNOFF_RUNS_$(1)),$(call signoff_step,$(run)))$(foreach script,$(SIGNOFF_SCRIPTS_$(1)),$(call signoff_script,$(script)))
 endef
 
 define signoff_script
@@ -135,11 +176,11 @@ endef
 .PHONY: signoff
 
 signoff:
-	$(MAKE) --no-print-directory $(strip slice top $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES))
+	$(MAKE) --no-print-directory $(strip $(if $(filter base,$(REVISIONS)),slice top) \
+	  $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES))
 	@mkdir -p $(SIGNOFF_DIR)/scripts
 	@rm -f $(SIGNOFF_SUMMARY)
 	@$(if $(SIGNOFF_BANK_RUNS),true,echo "FAIL  slice bank runs: no signoff/qau_slice_bank*.toml" >> $(SIGNOFF_SUMMARY))
-	$(foreach run,$(SIGNOFF_RUNS),$(call signoff_run,$(run)))
-	$(foreach script,$(SIGNOFF_SCRIPTS),$(call signoff_script,$(script)))
+	$(foreach revision,$(REVISIONS),$(call signoff_revision_steps,$(revision)))
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -qv '^PASS' $(SIGNOFF_SUMMARY)
