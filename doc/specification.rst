@@ -979,6 +979,16 @@ before.
    * - Hold is repaired to 8 ps at the top, against 5 ps in the base.
      - Hold at FF read 4.1 ps on sign-off's parasitics at a margin of 5 ps
        in G3, under the 5 ps floor of the flat timing.
+   * - The flow's constraints give the core_clk inputs a minimum input
+       delay of -5 ps, so that their hold is repaired against a launch 5 ps
+       earlier. Sign-off's constraints keep 0.
+     - The port budgets count from the register nearest the mean clock
+       arrival. Sign-off takes it over all three corners, and at FF it
+       stood 3.8 ps ahead of the one that the fast corner alone gives
+       (252.4 against 256.2 ps for scan_in[34] in G7). Repaired to 8 ps in
+       the flow, scan_in[34] read 4.4 ps in sign-off and 3.9 ps flat, under
+       the 5 ps floor. The timing views ignore input delays, so they do not
+       change.
 
 The top's scan chains take the strip's west half first, then each slice
 pitch (112.32 um) in turn from the south, and the strip's east half last, so
