@@ -62,14 +62,14 @@ qau_top,core_area_um2,193697
 qau_top,die_area_um2,198615
 qau_top,excepted_endpoints,40
 qau_top,exceptions,11
-qau_top,hold_slack_ns,0.007211
+qau_top,hold_slack_ns,0.006729
 qau_top,max_delays_ns,0.909
 qau_top,period_ns,0.909
 qau_top,power_mw,215.033
-qau_top,setup_slack_ns,0.019412
-qau_top,synth_cells,19945
+qau_top,setup_slack_ns,0.02132
+qau_top,synth_cells,20730
 qau_top,timed_endpoints,26216
-qau_top,wire_length_um,327531
+qau_top,wire_length_um,321602
 qau_top-eco1,bench_latency_cycles,10
 qau_top-eco1,bench_round_cycles,1034
 qau_top-eco1,cell_area_um2,4743.56
@@ -77,14 +77,14 @@ qau_top-eco1,core_area_um2,193697
 qau_top-eco1,die_area_um2,198615
 qau_top-eco1,excepted_endpoints,40
 qau_top-eco1,exceptions,11
-qau_top-eco1,hold_slack_ns,0.007211
+qau_top-eco1,hold_slack_ns,0.006729
 qau_top-eco1,max_delays_ns,0.909
 qau_top-eco1,period_ns,0.909
 qau_top-eco1,power_mw,215.056
-qau_top-eco1,setup_slack_ns,0.019411
-qau_top-eco1,synth_cells,19945
+qau_top-eco1,setup_slack_ns,0.02132
+qau_top-eco1,synth_cells,20730
 qau_top-eco1,timed_endpoints,26216
-qau_top-eco1,wire_length_um,327531
+qau_top-eco1,wire_length_um,321602
 qau_top-eco2,bench_latency_cycles,10
 qau_top-eco2,bench_round_cycles,1034
 qau_top-eco2,cell_area_um2,4743.56
@@ -92,11 +92,11 @@ qau_top-eco2,core_area_um2,193697
 qau_top-eco2,die_area_um2,198615
 qau_top-eco2,excepted_endpoints,40
 qau_top-eco2,exceptions,11
-qau_top-eco2,hold_slack_ns,0.007211
+qau_top-eco2,hold_slack_ns,0.006729
 qau_top-eco2,max_delays_ns,0.909
 qau_top-eco2,period_ns,0.909
 qau_top-eco2,power_mw,215.088
-qau_top-eco2,setup_slack_ns,0.018547
-qau_top-eco2,synth_cells,19945
+qau_top-eco2,setup_slack_ns,0.012152
+qau_top-eco2,synth_cells,20730
 qau_top-eco2,timed_endpoints,26232
-qau_top-eco2,wire_length_um,327531
+qau_top-eco2,wire_length_um,321602
