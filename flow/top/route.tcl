@@ -20,6 +20,27 @@ foreach inst [$block getInsts] {
 }
 set clock_pins [lsort -integer -stride 2 -index 0 $clock_pins]
 
+# The slice's abstract blocks M1 to M6 over the whole slice, and M6 keeps
+# 72 nm from a shape that wide. Where slice_edge_keepout is set, an M6
+# blockage of that width along each slice's east and west edges keeps the
+# router's wire ends away from the edge until the nets are routed, and is
+# removed then.
+set edge_blockages {}
+if {$slice_edge_keepout > 0} {
+  set edge_layer [[$block getTech] findLayer M6]
+  set keepout [expr {round($slice_edge_keepout * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_macro} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend edge_blockages [odb::dbObstruction_create $block $edge_layer \
+      [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend edge_blockages [odb::dbObstruction_create $block $edge_layer \
+      [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
+  }
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -56,6 +77,9 @@ detailed_route {*}$route_options
 # global routes did, so the last misses are repaired on the routed database,
 # which is routed and extracted again.
 repair_on_extracted_routes $route_options $::env(PLATFORM_DIR)/rcx_patterns.rules 0 $setup_margin
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 set report [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type:} [read $report]]

@@ -120,6 +120,9 @@ set bus_launch_patterns {}
 set layer_adjustment 0.25
 set hold_margin 5
 set setup_margin 50
+# width of an M6 blockage along each slice's east and west edges while the
+# nets are routed, in um; 0 for none
+set slice_edge_keepout 0
 
 # a grade's own settings, where they differ from these
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {

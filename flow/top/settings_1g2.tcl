@@ -29,3 +29,8 @@ set bus_repeater BUFx8_ASAP7_75t_SL
 # With a 5 ps margin on the layout tool's parasitics, hold at FF read 4.1 ps
 # on sign-off's (run G3), under the 5 ps floor of the flat check.
 set hold_margin 8
+
+# The router ended two M6 wires 69 nm from slice 0's east edge, inside the
+# 72 nm that M6 keeps from the slice's abstract (run G9). A 0.1 um M6
+# blockage along the slices' east and west edges keeps them clear.
+set slice_edge_keepout 0.1
