@@ -255,9 +255,9 @@ check of its function.
      - One register stage on every st bit, with the counters read and
        cleared one edge later. A read covers the same records as before and
        gcfg_rdata leaves in the same cycle. Run G0 failed here by -60.8 ps
-       (g_slice[7] st_class[2]). The stages stand in channel 0 or 1 on the
-       strip's clock tree, since stages further north made the whole strip
-       late (run G2).
+       (g_slice[7] st_class[2]). The stages stand in channel 0 or 1, since
+       stages further north made the whole strip late (run G2), on a clock
+       leaf of their own beside the strip's (run G6).
      - sign-off setup of qau_top_1g2 on the st paths, and the top bench at
        909 ps on the grade's RTL
    * - 20

@@ -989,6 +989,13 @@ before.
        the flow, scan_in[34] read 4.4 ps in sign-off and 3.9 ps flat, under
        the 5 ps floor. The timing views ignore input delays, so they do not
        change.
+   * - While the top's nets are routed, an M6 blockage 0.1 um wide runs
+       along each slice's east and west edges, and it is removed once they
+       are routed.
+     - The slice's abstract blocks M1 to M6 over the whole slice, and M6
+       keeps 72 nm from a shape that wide. In G9 the router ended two M6
+       wires 69 nm east of slice 0, and sign-off's routing check failed on
+       both. With the blockage, G10 had no marker.
 
 The top's scan chains take the strip's west half first, then each slice
 pitch (112.32 um) in turn from the south, and the strip's east half last, so
