@@ -110,4 +110,5 @@ qau_top_1g2,max_delays_ns,0.833
 qau_top_1g2,period_ns,0.833
 qau_top_1g2,setup_slack_ns,0.035937
 qau_top_1g2,synth_cells,20723
+qau_top_1g2,timed_endpoints,26874
 qau_top_1g2,wire_length_um,387053
