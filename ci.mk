@@ -18,7 +18,7 @@ CI_STEPS_base := flow-slice gate-slice equiv-slice early-slice floorplan-slice \
   flow-top gate-top equiv-top early-top floorplan-top \
   flow-eco1 gate-eco1 equiv-eco1 flow-eco2 gate-eco2 equiv-eco2
 CI_STEPS_grade := sources-1g2 flow-1g2-slice flow-1g2-top gate-1g2-top equiv-1g2-top equiv-1g2-slice
-CI_STEPS_checks := model checks signoff-slice signoff-top signoff-1g2-slice signoff-1g2-top bench-909-1g2-top \
+CI_STEPS_checks := model checks vectors signoff-slice signoff-top signoff-1g2-slice signoff-1g2-top \
   gate-1g2-slice early-1g2-slice floorplan-1g2-slice early-1g2-top floorplan-1g2-top
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
@@ -76,6 +76,10 @@ ci-model:
 
 ci-checks:
 	python3 -m unittest discover -s checks -p 'test_*.py'
+
+# committed vectors against their generators, both periods of the top's
+ci-vectors:
+	python3 checks/vectors_check.py
 
 # sign-off of the sources
 ci-signoff-slice:
@@ -190,7 +194,7 @@ endef
 
 # The 1.2 GHz grade: its sources, the sign-off of their function, and both
 # levels through detailed routing and GDS
-CI_GRADE_CHECKS ?= lock,design,bench
+CI_GRADE_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-sources-1g2:
 	$(MAKE) --no-print-directory 1g2-sources
@@ -204,12 +208,6 @@ ci-signoff-1g2-top:
 	$(call ci_wait,sources-1g2.done)
 	@test -e $(CI_LOGS)/sources-1g2.pass || { echo "the grade's sources were not built in this run"; exit 1; }
 	$(SIGNOFF) run signoff/qau_top_1g2.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_1g2_top -j $(CI_CORES)
-
-# The locked top bench at 909 ps on the grade's RTL, which stands in for the
-# bench of qau_top_1g2 that signoff/pending lists
-ci-bench-909-1g2-top:
-	$(call ci_wait,sources-1g2.done)
-	$(MAKE) --no-print-directory bench-909-top BENCH_909_GRADE=1g2
 
 ci-flow-1g2-slice:
 	$(MAKE) --no-print-directory synth-1g2-slice

@@ -66,8 +66,7 @@ HANDOFF_CONSTRAINTS_$(1) := $(BUILD)/$(1)/src/constraints
 HANDOFF_SIGNOFF_$(1) := $(SIGNOFF_DIR)/$(1)
 HANDOFF_SCRIPT_LOGS_$(1) := $(SIGNOFF_DIR)/scripts/$(1)
 HANDOFF_SCRIPTS_$(1)/qau_slice := equiv-slice scan-sim-slice vt-mix-slice
-HANDOFF_SCRIPTS_$(1)/qau_top := equiv-top bench-909-top scan-sim-top vt-mix-top fourstate flat-timing ir-sum \
-  ir-straps
+HANDOFF_SCRIPTS_$(1)/qau_top := equiv-top scan-sim-top vt-mix-top fourstate flat-timing ir-sum ir-straps
 
 endef
 $(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
@@ -95,7 +94,8 @@ HANDOFF_NOTE_TOP := The slices are macros in the top's database, netlist and par
   and their own views are in ../qau_slice. The top's timing views are written with scan_en and test_mode \
   free and serve both modes. Hold both pins at 0 for the functional mode and at 1 for scan shift.
 HANDOFF_NOTE_GRADE := The 1.2 GHz grade, core_clk at 833 ps, laid out anew from the grade's sources. \
-  The constraints are the grade's. The locked top bench runs at 909 ps only, and signoff/scripts/bench-909-top.log holds its runs on the grade's RTL.
+  The constraints are the grade's. One top testbench judges every period that the unit is built for, \
+  with one vector set per period from the same generator, and the grade's sign-off runs it at 833 ps.
 HANDOFF_NOTE_REVISION_TOP := The top of an ECO revision keeps the base's layout, so final.odb, \
   the netlist and the parasitics are the base top's. The GDS is merged with this revision's slice, \
   and the abstract and timing views are written with its slice views and its own constraints.

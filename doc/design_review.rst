@@ -215,9 +215,9 @@ requirements and the architecture with its section on the grade, against the
 budgets at 833 ps and the figures of release 1.0. The specification describes
 the grade as built (section Faster grade at 1.2 GHz). Run G0 is the eco2 RTL
 synthesized and laid out at 833 ps in the base flow, then timed by sign-off.
-The locked top testbench refuses a core_clk of 833 ps, because its vectors are
-made for 909 ps, so the top bench runs at 909 ps on the grade's RTL as our own
-check of its function.
+The top testbench takes one vector set per core_clk period from the same
+generator, so the grade's top is judged at 833 ps with the cases and checks of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,8 @@ check of its function.
        stages further north made the whole strip late (run G2), on a clock
        leaf of their own beside the strip's (run G6).
      - sign-off setup of qau_top_1g2 on the st paths, and the top bench at
-       909 ps on the grade's RTL
+       833 ps on the grade's RTL and netlists (counters, read-and-clear under
+       traffic)
    * - 20
      - The bc buses fail at 833 ps, and the plan named no measure.
      - bc_data to slice 7 has +30.6 ps at 909 ps and -45.4 ps at 833 ps,
@@ -275,7 +276,7 @@ check of its function.
        from a clock leaf of their own, about 115 ps ahead of the strip, and
        the bus repeaters are SLVT (runs G1 to G4).
      - sign-off setup of qau_top_1g2 on the bc paths, and the top bench at
-       909 ps on the grade's RTL
+       833 ps on the grade's RTL and netlists
    * - 21
      - The planned fix of the top's IR drop, wider M7 straps or a denser M8
        feed, cannot be built.

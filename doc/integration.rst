@@ -77,8 +77,12 @@ SoC sees only in the top's LEF, and the slice's feed points move with them.
 The grade's hand-off folders are ``build/handoff/1g2/qau_slice`` and
 ``build/handoff/1g2/qau_top``, with the grade's own constraints. The top's
 timing views of the grade are written from its own constraints, as those of
-release 1.0. The locked top testbench runs at 909 ps only, so the grade's top
-is checked by it at that period (``make bench-909-top``).
+release 1.0. One top testbench judges every period that the unit is built
+for. It reads the core_clk period of a run, loads the vector set made for that
+period (``tests/cases/top_NAME.*`` at 909 ps, ``top_NAME_833ps.*`` at 833 ps),
+and stops with a named error where no set exists. Both sets come from
+``tests/gen_top_cases.py`` and send the same records, requests, resets and
+strobes in the same order.
 
 Hand-off views
 --------------

@@ -27,11 +27,12 @@ module qau_top_tb;
   localparam int COUNTERS = 128;
   localparam int DRAIN_CYCLES = 16;
   localparam int REPORT_LIMIT = 12;
-  localparam int VECTOR_PERIOD_PS = 909;
+  localparam int BASE_PERIOD_PS = 909;
 
   // stimulus word
   localparam int END_BIT = 0;
   localparam int END_SUBBANDS_LOW = 8;
+  localparam int END_PERIOD_LOW = 16;
   localparam int REPEAT_LOW = 1;
   localparam int OP_LOW = 13;
   localparam int OP_A_LOW = 17;
@@ -220,6 +221,7 @@ module qau_top_tb;
   logic [63:0]          sums_expected [COUNTERS];
   int                   edge_count = 0;
   int                   vector_subbands;
+  int                   vector_period_ps;
   string                test_name;
 
   // per-edge facts of the reset sequence
@@ -320,14 +322,29 @@ module qau_top_tb;
     string       stimulus_file;
     string       expected_file;
     string       sums_file;
+    string       set_suffix;
+    int          set_period_ps;
+    int          file;
     int          expect_count;
     int          repeat_count;
     logic [WORD_BITS-1:0] word;
 
+    // One vector set per core_clk period, since the records are kept clear
+    // of each slot strobe in edges worked out from the period. The 909 ps
+    // set has no suffix. +vectors_ps loads another period's set.
     failure = "";
-    stimulus_file = {"tests/cases/top_", test_name, ".stim"};
-    expected_file = {"tests/cases/top_", test_name, ".expect"};
-    sums_file = {"tests/cases/top_", test_name, ".sums"};
+    set_period_ps = int'(period_ps);
+    void'($value$plusargs("vectors_ps=%d", set_period_ps));
+    set_suffix = set_period_ps == BASE_PERIOD_PS ? "" : $sformatf("_%0dps", set_period_ps);
+    stimulus_file = {"tests/cases/top_", test_name, set_suffix, ".stim"};
+    expected_file = {"tests/cases/top_", test_name, set_suffix, ".expect"};
+    sums_file = {"tests/cases/top_", test_name, set_suffix, ".sums"};
+    file = $fopen(stimulus_file, "r");
+    if (file == 0) begin
+      failure = $sformatf("no vector set for core_clk %0d ps: %s is missing", set_period_ps, stimulus_file);
+      return;
+    end
+    $fclose(file);
 
     for (int i = 0; i < DEPTH; i++) begin
       raw[i] = '1;
@@ -342,6 +359,10 @@ module qau_top_tb;
       end
       if (word[END_BIT]) begin
         vector_subbands = int'(word[END_SUBBANDS_LOW +: 8]);
+        vector_period_ps = int'(word[END_PERIOD_LOW +: 16]);
+        if (vector_period_ps == 0) begin
+          vector_period_ps = BASE_PERIOD_PS;
+        end
         break;
       end
       repeat_count = int'(word[REPEAT_LOW +: 12]) + 1;
@@ -1035,10 +1056,10 @@ module qau_top_tb;
     if (failure != "") begin
       finish_run(failure);
     end
-    // The vectors keep records clear of each slot strobe in core_clk cycles
-    // worked out for 909 ps, so another period would misplace them.
-    if (period_ps * 100 < VECTOR_PERIOD_PS * 99 || period_ps * 100 > VECTOR_PERIOD_PS * 101) begin
-      finish_run($sformatf("core_clk of %0d ps, the vectors are made for %0d ps", period_ps, VECTOR_PERIOD_PS));
+    // A set keeps records clear of each slot strobe in core_clk cycles
+    // worked out for its own period, so another period would misplace them.
+    if (period_ps * 100 < vector_period_ps * 99 || period_ps * 100 > vector_period_ps * 101) begin
+      finish_run($sformatf("core_clk of %0d ps, the vectors are made for %0d ps", period_ps, vector_period_ps));
     end
     plan_resets();
     $display("test %s: %0d cycles, core_clk %0d ps, tmg_clk phase %0d ps", test_name, edge_count, period_ps, tmg_phase_ps);

@@ -23,8 +23,13 @@ GCFG_LATENCY = 3
 BYTES_MAX = (1 << 20) - 1
 BUFFERED_MAX = (1 << 24) - 1
 
-# Clocks as the bench runs them
-CORE_PS = 909
+# Clocks as the bench runs them. The strobe windows are worked out in ps, so
+# each core_clk period that the unit is built for gets a vector set of its
+# own. The 909 ps set keeps the names and the end word that it had before
+# the period was written into the sets.
+BASE_PERIOD_PS = 909
+PERIODS_PS = (909, 833)
+CORE_PS = BASE_PERIOD_PS
 TMG_PS = 4069
 TMG_HIGH_PS = 2034
 TMG_LOW_PS = TMG_PS - TMG_HIGH_PS
@@ -79,6 +84,7 @@ OP_TMG_RELEASE = 5
 # low and the records high, so that an idle or broadcast cycle writes a short line.
 END_BIT = 0
 END_SUBBANDS_LOW = 8
+END_PERIOD_LOW = 16
 REPEAT_LOW = 1
 REPEAT_MAX = 1 << 12
 OP_LOW = 13
@@ -390,6 +396,54 @@ def slot_window(op, edge):
     return math.floor(window[0] / CORE_PS) + 1, math.floor((window[1] + SLOT_DELIVERY * CORE_PS) / CORE_PS)
 
 
+def base_slot_window(op, edge):
+    """slot_window at 909 ps."""
+    global CORE_PS
+    period, CORE_PS = CORE_PS, BASE_PERIOD_PS
+    try:
+        return slot_window(op, edge)
+    finally:
+        CORE_PS = period
+
+
+def fill_around_strobe(case, start, tail, traffic):
+    """Traffic with a probe every other edge from the op at start to tail edges
+    past its strobe window, with quiet records while the strobe may land.
+
+    The records are those of the 909 ps set in the same order. At a shorter
+    period the window spans more edges, so the records before, inside and
+    after it keep their places relative to it, and the edges left between
+    them carry probe records only.
+    """
+    first, last = slot_window(case.ops[start], start)
+    base_first, base_last = base_slot_window(case.ops[start], start)
+    if first < base_first or last - first < base_last - base_first:
+        raise ValueError(f"{case.name}: the strobe window at edge {start} is shorter than at {BASE_PERIOD_PS} ps")
+
+    def moved(edge):
+        if edge < base_first - 1:
+            return edge
+        if edge <= base_last + 1:
+            return edge + first - base_first
+        return edge + last - base_last
+
+    layout = TopCase(case.name)
+    fill(layout, start, base_last + tail - start, traffic, probe_every=2, safe=(base_first - 1, base_last + 1))
+    used = set()
+    for edge in range(start, base_last + tail):
+        used.add(moved(edge))
+        if layout.probe[edge]:
+            probe_tent(case, moved(edge))
+            continue
+        for slice_index, data in enumerate(layout.fb[edge]):
+            if data is not None:
+                case.record(moved(edge), slice_index, data)
+    for edge in range(start, last + tail):
+        if edge not in used:
+            probe_tent(case, edge)
+    return last + tail
+
+
 def strobes_of(case):
     """Strobes as (first edge, last edge, may be lost), with checks on the op sequence."""
     strobes = []
@@ -690,20 +744,66 @@ def expect_words(expected):
     return words
 
 
+def case_counts(case):
+    """What a run sends, for the summary that the generator prints."""
+    requests = [request for request in case.gcfg if request is not None]
+    reads = [address for write, address, _ in requests if not write]
+    ops = [op[0] for op in case.ops if op is not None]
+    return {
+        "records": sum(data is not None for row in case.fb for data in row),
+        "counter reads": sum(counter_of(address) is not None for address in reads),
+        "curve reads": sum(address < qm.CURVE_POINTS for address in reads),
+        "curve writes": sum(write and address < qm.CURVE_POINTS for write, address, _ in requests),
+        "other requests": sum(write and address >= qm.CURVE_POINTS for write, address, _ in requests)
+                          + sum(counter_of(address) is None and address >= qm.CURVE_POINTS for address in reads),
+        "strobe ops": sum(code in (OP_SLOT, OP_SLOT_RESET) for code in ops),
+        "tmg resets": sum(code in (OP_TMG_RESET, OP_SLOT_RESET, OP_TMG_ASSERT) for code in ops),
+        "core resets": sum(case.core_rst[edge] and not (edge and case.core_rst[edge - 1])
+                           for edge in range(len(case.core_rst))),
+    }
+
+
+def sequence(case):
+    """Everything that a run sends apart from the probe records, in order."""
+    records = [[row[slice_index] for edge, row in enumerate(case.fb)
+                if row[slice_index] is not None and not case.probe[edge]] for slice_index in range(SLICES)]
+    resets = [(edge, case.core_rst[edge:].index(0) if 0 in case.core_rst[edge:] else None)
+              for edge in range(len(case.core_rst)) if case.core_rst[edge] and not (edge and case.core_rst[edge - 1])]
+    return {
+        "records": records,
+        "gcfg": [request for request in case.gcfg if request is not None],
+        "ops": [op for op in case.ops if op is not None],
+        "core resets": [length for _, length in resets],
+        "test_mode": sum(case.test_mode),
+    }
+
+
+def set_name(name):
+    """File name of a run's vectors at CORE_PS, without its suffix."""
+    if CORE_PS == BASE_PERIOD_PS:
+        return f"top_{name}"
+    return f"top_{name}_{CORE_PS}ps"
+
+
 def write_case(case, out_dir, subbands):
     expected = expect_case(case, subbands)
-    stim = compress(stim_words(case)) + [(1 << END_BIT) | (subbands << END_SUBBANDS_LOW)]
+    # a zero period field stands for 909 ps
+    period_field = 0 if CORE_PS == BASE_PERIOD_PS else CORE_PS
+    end_word = (1 << END_BIT) | (subbands << END_SUBBANDS_LOW) | (period_field << END_PERIOD_LOW)
+    stim = compress(stim_words(case)) + [end_word]
     expect = compress(expect_words(expected))
     summary = (f"// SUBBANDS = {subbands}, {len(case.fb)} cycles, {expected.checked} records checked, "
                f"{expected.valid_only} checked for al_valid only, {expected.probe_masked} probe outputs left to the bench")
+    if CORE_PS != BASE_PERIOD_PS:
+        summary = f"// core_clk {CORE_PS} ps, " + summary[3:]
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     for suffix, words in (("stim", stim), ("expect", expect)):
         lines = [HEADER, summary] + [f"{word:x}" for word in words]
-        (out_dir / f"top_{case.name}.{suffix}").write_text("\n".join(lines) + "\n")
+        (out_dir / f"{set_name(case.name)}.{suffix}").write_text("\n".join(lines) + "\n")
     lines = [HEADER, "// served bytes of slice K class c at 8K + c, then violations at 64 + 8K + c"]
     lines += [f"{value:012x}" for value in expected.sums]
-    (out_dir / f"top_{case.name}.sums").write_text("\n".join(lines) + "\n")
+    (out_dir / f"{set_name(case.name)}.sums").write_text("\n".join(lines) + "\n")
     return len(case.fb), expected
 
 
@@ -894,8 +994,7 @@ def resets():
     case.op(edge, OP_TMG_RESET, TMG_RESET_MIN, SLOT_ACCEPT_EDGE - 1)
     edge = fill(case, edge, 70, traffic, probe_every=2)
     case.op(edge, OP_TMG_RESET, TMG_RESET_MIN, SLOT_ACCEPT_EDGE)
-    first, last = slot_window(case.ops[edge], edge)
-    edge = fill(case, edge, last + 40 - edge, traffic, probe_every=2, safe=(first - 1, last + 1))
+    edge = fill_around_strobe(case, edge, 40, traffic)
     edge = fill(case, edge, 60, traffic, probe_every=2)
 
     # a tmg reset in each core_clk cycle of a strobe's transfer, probe only
@@ -951,8 +1050,7 @@ def resets():
     edge = set_up(edge + 4)
     edge = fill(case, edge, 80, traffic, probe_every=2)
     case.op(edge, OP_TMG_RELEASE, 0, SLOT_ACCEPT_EDGE)
-    first, last = slot_window(case.ops[edge], edge)
-    edge = fill(case, edge, last + 30 - edge, traffic, probe_every=2, safe=(first - 1, last + 1))
+    edge = fill_around_strobe(case, edge, 30, traffic)
 
     edge = final_reads(case, edge)
     case.grow(edge)
@@ -985,13 +1083,28 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the top-level testbench vectors.")
     parser.add_argument("--out", default=str(REPO / "tests" / "cases"))
     parser.add_argument("--case", action="append", choices=sorted(RUNS), help="write only this run (repeatable)")
+    parser.add_argument("--period-ps", action="append", type=int, choices=PERIODS_PS,
+                        help="write only the set for this core_clk period (repeatable)")
     args = parser.parse_args(argv)
 
+    # Every set sends what the 909 ps set sends, in the same order, and
+    # differs from it only in the edges and in the probe records.
+    global CORE_PS
     subbands = vectors.read_subbands()
-    for name in args.case or RUNS:
-        cycles, expected = write_case(RUNS[name](), args.out, subbands)
-        print(f"top_{name}: {cycles} cycles, {expected.checked} records checked, "
-              f"{expected.valid_only} for al_valid only, {expected.probe_masked} probe outputs left to the bench")
+    CORE_PS = BASE_PERIOD_PS
+    base = {name: sequence(RUNS[name]()) for name in args.case or RUNS}
+    for period in args.period_ps or PERIODS_PS:
+        CORE_PS = period
+        for name in args.case or RUNS:
+            case = RUNS[name]()
+            if sequence(case) != base[name]:
+                raise SystemExit(f"{set_name(name)} sends other records, requests, resets or ops than at "
+                                 f"{BASE_PERIOD_PS} ps")
+            cycles, expected = write_case(case, args.out, subbands)
+            counts = ", ".join(f"{value} {key}" for key, value in case_counts(case).items())
+            print(f"{set_name(name)}: {cycles} cycles, {expected.checked} records checked, "
+                  f"{expected.valid_only} for al_valid only, {expected.probe_masked} probe outputs left to the bench, "
+                  f"{counts}")
 
 
 if __name__ == "__main__":
