@@ -120,11 +120,13 @@ model:
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage keeps a hash of its input files and settings beside its outputs,
-# and the file is rewritten only when that hash changes.
+# and the file is rewritten only when that hash changes. The new hash goes
+# to a file named by the shell's process id, since the sign-off lanes can
+# check one stage at the same time.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) $(TOOL_VERSIONS)'; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(SLICE)/synth.inputs: $(DESIGN_qau_slice) $(RTL_qau_slice) $(SDC_FILES_qau_slice) $(SYNTH_SCRIPT) FORCE

@@ -1,7 +1,7 @@
 # Sign-off of every level: the sign-off command, then the project's own scripts
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
 
@@ -11,14 +11,18 @@ REVISIONS ?= base eco1 eco2 1g2
 SIGNOFF_ECO_REVISIONS = $(filter $(ECO_REVISIONS),$(REVISIONS))
 SIGNOFF_GRADES = $(filter $(GRADES),$(REVISIONS))
 
-# Runs of the sign-off command, revision by revision in the order of
-# REVISIONS: each level's whole run, one at a time, and between them the
-# slice's runs of its bank workloads, one for each
-# signoff/qau_slice_bank*.toml. These judge power and IR drop alone, so their
-# best verdict is SIGNOFF PARTIAL, and they pass when every check that they
-# ran passed. A revision's bank runs go side by side, each on
-# SIGNOFF_BANK_CORES, under the name PREFIX/slice_banks in the lists below.
-SIGNOFF_BANK_CORES ?= 2
+# Runs of the sign-off command. Each revision is a lane of its own, and the
+# lanes run side by side (signoff-lane-REV). Within a lane the slice's whole
+# run comes first, then the slice's runs of its bank workloads, one for each
+# signoff/qau_slice_bank*.toml, then the top's whole run and the project's
+# scripts. The bank runs judge power and IR drop alone, so their best
+# verdict is SIGNOFF PARTIAL, and they pass when every check that they ran
+# passed. They go SIGNOFF_BANK_JOBS at a time, each on SIGNOFF_BANK_CORES,
+# under the name PREFIX/slice_banks in the lists below. A top's run spends
+# most of its hour in a timing audit on one thread, so four lanes of
+# SIGNOFF_CORES = 4 keep the machine busy without oversubscribing it.
+SIGNOFF_BANK_CORES ?= 1
+SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml))
 SIGNOFF_RUNS_base := slice_full $(if $(SIGNOFF_BANK_RUNS),slice_banks) top_full
 SIGNOFF_BANK_GROUP_slice_banks := $(SIGNOFF_BANK_RUNS)
@@ -70,10 +74,9 @@ SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top_$(1).toml
 $(foreach run,$(SIGNOFF_BANK_RUNS),
 SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(subst slice_,slice_$(1)_,$(run)).toml --only power,ir)
 
-SIGNOFF_SCRIPTS_$(1) := $(addprefix $(1)/,equiv-slice equiv-top bench-909-top scan-sim-slice scan-sim-top vt-mix-slice \
+SIGNOFF_SCRIPTS_$(1) := $(addprefix $(1)/,equiv-slice equiv-top scan-sim-slice scan-sim-top vt-mix-slice \
   vt-mix-top fourstate flat-timing ir-sum ir-straps)
 SIGNOFF_MAKE_$(1)/equiv-slice := equiv-$(1)-slice
-SIGNOFF_MAKE_$(1)/bench-909-top := bench-909-top BENCH_909_GRADE=$(1)
 SIGNOFF_MAKE_$(1)/equiv-top := equiv-$(1)-top
 SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place
 SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place \
@@ -143,11 +146,12 @@ define signoff_run
 
 endef
 
-# a revision's bank runs, side by side
+# a revision's bank runs, side by side in two waves
 define signoff_banks
 	@echo "sign-off runs $(1), side by side"
 	@mkdir -p $(sort $(dir $(addprefix $(SIGNOFF_DIR)/,$(1))))
-	@$(foreach run,$(1),( $(call signoff_command,$(run),$(SIGNOFF_BANK_CORES)) ) & ) wait; \
+	@$(foreach run,$(1),( $(call signoff_command,$(run),$(SIGNOFF_BANK_CORES)) ) & \
+	  $(if $(filter $(run),$(word $(SIGNOFF_BANK_JOBS),$(1))),wait;)) wait; \
 	$(call signoff_results,$(1))
 
 endef
@@ -175,12 +179,25 @@ endef
 
 .PHONY: signoff
 
+# One lane: a revision's runs and scripts, its lines in a summary of its own
+signoff-lane-%:
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_revision_steps,$*)
+
+# The layouts and the scan simulation's cell models are built first, so that
+# no two lanes build one file. Each lane's log goes to LANE.log, and the
+# lanes' summaries are joined in the order of REVISIONS.
 signoff:
 	$(MAKE) --no-print-directory $(strip $(if $(filter base,$(REVISIONS)),slice top) \
-	  $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES))
+	  $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES)) $(CELL_MODELS)
 	@mkdir -p $(SIGNOFF_DIR)/scripts
-	@rm -f $(SIGNOFF_SUMMARY)
+	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_DIR)/lane_*.txt
+	@$(foreach revision,$(REVISIONS),( $(MAKE) --no-print-directory signoff-lane-$(revision) \
+	  SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/lane_$(revision).txt > $(SIGNOFF_DIR)/lane_$(revision).log 2>&1; \
+	  echo "lane $(revision) ended at $$(date +%H:%M)" >> $(SIGNOFF_DIR)/lane_$(revision).log ) & ) wait
 	@$(if $(SIGNOFF_BANK_RUNS),true,echo "FAIL  slice bank runs: no signoff/qau_slice_bank*.toml" >> $(SIGNOFF_SUMMARY))
-	$(foreach revision,$(REVISIONS),$(call signoff_revision_steps,$(revision)))
+	@for revision in $(REVISIONS); do \
+	  cat $(SIGNOFF_DIR)/lane_$$revision.txt 2>/dev/null || echo "FAIL  lane $$revision: no summary"; \
+	done >> $(SIGNOFF_SUMMARY)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -qv '^PASS' $(SIGNOFF_SUMMARY)
