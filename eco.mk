@@ -9,6 +9,12 @@ ECO_PATCHES_eco2 := eco/eco1.patch eco/eco2.patch
 # changes, laid out anew from synthesis (grade.mk).
 GRADES := 1g2
 ECO_PATCHES_1g2 := eco/eco1.patch eco/eco2.patch grade/1g2.patch
+# doc/ stays among the inputs, because the patches change the specification
+# and the interface document, and sign-off reads the revision's own
+# specification from its copy. A change under doc/ copies the sources again
+# and writes the vectors anew (about 90 s a revision), but no layout stage is
+# redone: each stage is keyed by the content of its inputs, and a document is
+# never one of them.
 ECO_FOLDERS := rtl model tb tests designs sram doc constraints
 ECO_INPUTS := $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*')
 
