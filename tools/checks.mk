@@ -168,18 +168,19 @@ flat-timing: $(FLAT_SESSIONS)
 	if [ $(FLAT_STAGE) = place ]; then echo "dry run on the placed top, not a sign-off result"; fi; \
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
 
-# The locked top bench's vectors are made for a core_clk of 909 ps, and it
-# stops at any other period. The 1.2 GHz grade's top runs every run of its
-# design file at that period in the simulator instead, from a random
-# two-state start of qau_top as sign-off's bench starts, and passes when each
-# run ends in BENCH PASS.
-BENCH_909_GRADE ?= 1g2
-BENCH_909_PERIOD_NS ?= 0.909
-BENCH_909_SEED ?= 1
-BENCH_909_DIR = $(CHECKS_DIR)/$(BENCH_909_GRADE)/bench_909
-BENCH_909_SOURCES = $(BUILD)/$(BENCH_909_GRADE)/src
+# The top bench outside sign-off, every run of a revision's design file in
+# the simulator at one period, from a random two-state start of qau_top as
+# sign-off's bench starts. It passes when each run ends in BENCH PASS, and
+# BENCH_TOP_PLUSARGS reaches every run (+vectors_ps=N loads another
+# period's vector set).
+BENCH_TOP_REVISION ?= 1g2
+BENCH_TOP_PERIOD_NS ?= 0.833
+BENCH_TOP_PLUSARGS ?=
+BENCH_TOP_SEED ?= 1
+BENCH_TOP_DIR ?= $(CHECKS_DIR)/$(BENCH_TOP_REVISION)/bench_top
+BENCH_TOP_SOURCES = $(if $(filter base,$(BENCH_TOP_REVISION)),.,$(BUILD)/$(BENCH_TOP_REVISION)/src)
 
-define bench_909_files
+define bench_top_files
 import json, sys
 source = sys.argv[1]
 design = json.load(open(f"{source}/designs/qau_top.json"))
@@ -188,28 +189,28 @@ print("\n".join(design["files"] + models + design["bench"]["files"]))
 for plusargs in design["bench"]["plusargs"]:
     print(plusargs, file=sys.stderr)
 endef
-export bench_909_files
+export bench_top_files
 
-.PHONY: bench-909-top
-bench-909-top: $(BENCH_909_SOURCES)/sources.done
-	@mkdir -p $(BENCH_909_DIR)
-	@$(PYTHON) -c "$$bench_909_files" $(BENCH_909_SOURCES) > $(BENCH_909_DIR)/files.f 2> $(BENCH_909_DIR)/runs.txt
-	@test -s $(BENCH_909_DIR)/runs.txt || { echo "no bench runs in $(BENCH_909_SOURCES)/designs/qau_top.json"; exit 1; }
+.PHONY: bench-top
+bench-top: $(if $(filter base,$(BENCH_TOP_REVISION)),,$(BENCH_TOP_SOURCES)/sources.done)
+	@mkdir -p $(BENCH_TOP_DIR)
+	@$(PYTHON) -c "$$bench_top_files" $(BENCH_TOP_SOURCES) > $(BENCH_TOP_DIR)/files.f 2> $(BENCH_TOP_DIR)/runs.txt
+	@test -s $(BENCH_TOP_DIR)/runs.txt || { echo "no bench runs in $(BENCH_TOP_SOURCES)/designs/qau_top.json"; exit 1; }
 	@failed=0; count=0; \
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); count=$$((count + 1)); \
-	  $(SIMULATOR) sim -f $(BENCH_909_DIR)/files.f --top qau_top_tb --seed $(BENCH_909_SEED) \
-	    --two-state=random:$(BENCH_909_SEED) --two-state-module qau_top --threads $(SIMULATOR_THREADS) \
-	    $$plusargs +period_ns=$(BENCH_909_PERIOD_NS) > $(BENCH_909_DIR)/$$name.log 2>&1; \
-	  status=$$?; last=$$(tail -n 1 $(BENCH_909_DIR)/$$name.log); \
+	  $(SIMULATOR) sim -f $(BENCH_TOP_DIR)/files.f --top qau_top_tb --seed $(BENCH_TOP_SEED) \
+	    --two-state=random:$(BENCH_TOP_SEED) --two-state-module qau_top --threads $(SIMULATOR_THREADS) \
+	    $$plusargs +period_ns=$(BENCH_TOP_PERIOD_NS) $(BENCH_TOP_PLUSARGS) > $(BENCH_TOP_DIR)/$$name.log 2>&1; \
+	  status=$$?; last=$$(tail -n 1 $(BENCH_TOP_DIR)/$$name.log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "PASS  $$plusargs: $$(grep -h '^FIGURE' $(BENCH_909_DIR)/$$name.log | tr '\n' ' ')"; \
+	    echo "PASS  $$plusargs: $$(grep -h '^FIGURE' $(BENCH_TOP_DIR)/$$name.log | tr '\n' ' ')"; \
 	  else \
-	    echo "FAIL  $$plusargs: $$(grep -m 1 'BENCH FAIL' $(BENCH_909_DIR)/$$name.log || echo $$last)"; \
+	    echo "FAIL  $$plusargs: $$(grep -m 1 'BENCH FAIL' $(BENCH_TOP_DIR)/$$name.log || echo $$last)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	done < $(BENCH_909_DIR)/runs.txt; \
-	echo "$$count runs at $(BENCH_909_PERIOD_NS) ns, $$failed failed"; \
+	done < $(BENCH_TOP_DIR)/runs.txt; \
+	echo "$$count runs at $(BENCH_TOP_PERIOD_NS) ns $(BENCH_TOP_PLUSARGS), $$failed failed"; \
 	test $$failed -eq 0
 
 # Boundary timing of a timing view of the top in one mode (func or shift),
