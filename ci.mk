@@ -8,18 +8,20 @@ SIGNOFF ?= signoff
 CI_SLICE_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
-# Three lanes run side by side: the 1.1 GHz revisions' layouts, the 1.2 GHz
-# grade's layouts, and the sign-off of the sources with the checks of the
-# grade's layouts that do not wait for its top's routing. Within a lane the
+# Four lanes run side by side: the 1.1 GHz revisions' layouts, the 1.2 GHz
+# grade's layouts, the sign-off of the sources with the checks of the grade's
+# layouts that do not wait for its top's routing, and the sign-off of the
+# grade's top sources, whose mutants take the longest. Within a lane the
 # steps run in order, and a step that needs another lane's work waits for
 # that lane's mark (ci_wait).
-CI_LANES := base grade checks
+CI_LANES := base grade checks mutants
 CI_STEPS_base := flow-slice gate-slice equiv-slice early-slice floorplan-slice \
   flow-top gate-top equiv-top early-top floorplan-top \
   flow-eco1 gate-eco1 equiv-eco1 flow-eco2 gate-eco2 equiv-eco2
 CI_STEPS_grade := sources-1g2 flow-1g2-slice flow-1g2-top gate-1g2-top equiv-1g2-top equiv-1g2-slice
-CI_STEPS_checks := model checks vectors signoff-slice signoff-top signoff-1g2-slice signoff-1g2-top \
+CI_STEPS_checks := model checks vectors signoff-slice signoff-top signoff-1g2-slice \
   gate-1g2-slice early-1g2-slice floorplan-1g2-slice early-1g2-top floorplan-1g2-top
+CI_STEPS_mutants := signoff-1g2-top
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 CI_LEF_FILES = $(LEF_FILES)
