@@ -109,11 +109,14 @@ export signoff_checks_passed
 # A run's log goes beside its folder, which the command empties first. Only
 # SIGNOFF PASS on the last line passes, and SIGNOFF OPEN is not signed off.
 # The command line of run $(1) on $(2) cores, which writes the run's line of
-# the summary to RUN.result.
+# the summary to RUN.result. SIGNOFF_RELEASE=1 adds the release bars to
+# every level's whole run, so that one whole run is also the release run.
+SIGNOFF_RELEASE ?=
+
 define signoff_command
 rm -f $(SIGNOFF_DIR)/$(1).result; \
-$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) --out $(SIGNOFF_DIR)/$(1) -j $(2) \
-  > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) $(if $(SIGNOFF_RELEASE),$(if $(filter %_full,$(1)),--release)) \
+  --out $(SIGNOFF_DIR)/$(1) -j $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
 verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
 case "$$verdict" in \
   "SIGNOFF PASS"*) result=PASS ;; \
