@@ -111,11 +111,15 @@ export signoff_checks_passed
 # The command line of run $(1) on $(2) cores, which writes the run's line of
 # the summary to RUN.result. SIGNOFF_RELEASE=1 adds the release bars to
 # every level's whole run, so that one whole run is also the release run.
+# The runs named in SIGNOFF_RECORD (such as 1g2/top_full) write their figures
+# to runs/signoff.csv instead, which a release run cannot do.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?=
 
 define signoff_command
 rm -f $(SIGNOFF_DIR)/$(1).result; \
-$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) $(if $(SIGNOFF_RELEASE),$(if $(filter %_full,$(1)),--release)) \
+$(SIGNOFF) run $(SIGNOFF_ARGS_$(1)) \
+  $(if $(filter $(1),$(SIGNOFF_RECORD)),--record,$(if $(SIGNOFF_RELEASE),$(if $(filter %_full,$(1)),--release))) \
   --out $(SIGNOFF_DIR)/$(1) -j $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
 verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
 case "$$verdict" in \
