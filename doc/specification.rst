@@ -1107,6 +1107,15 @@ checks each output record against the fixed latency and prints the largest
 latency seen. The workload runs also print the cycles of a round of 1,024
 back-to-back ACK and TENT records, one a channel.
 
+Each top run has one vector set for every core_clk period that the unit is
+built for, 909 ps and 833 ps, written by one generator. A strobe takes a fixed
+time on the tmg_clk side, so at a shorter period its window spans more core_clk
+edges. The 833 ps set sends every record, request, reset and strobe of the
+909 ps set in the same order, and only their edges move. The edges that a
+window gains carry probe records, which show when the top-up lands. The end
+word of a set's stimulus holds its period (zero stands for 909 ps), and the
+bench stops when it runs at another period or finds no set for its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -1163,15 +1172,6 @@ back-to-back ACK and TENT records, one a channel.
      - slot_crossing
      - tmg_slot at each phase against core_clk, with a tmg reset in each
        cycle of the transfer. The strobe arrives once or is lost.
-
-Each top run has one vector set for every core_clk period that the unit is
-built for, 909 ps and 833 ps, written by one generator. A strobe takes a fixed
-time on the tmg_clk side, so at a shorter period its window spans more core_clk
-edges. The 833 ps set sends every record, request, reset and strobe of the
-909 ps set in the same order, and only their edges move. The edges that a
-window gains carry probe records, which show when the top-up lands. The end
-word of a set's stimulus holds its period (zero stands for 909 ps), and the
-bench stops when it runs at another period or finds no set for its own.
 
 The mutation check of sign-off runs on both benches. The survivors below are
 kept as known weaknesses of the tests, because no input reaches them. In the
