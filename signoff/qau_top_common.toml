@@ -1,5 +1,10 @@
 # Top settings that every revision shares
 
+# The constraint audit of a top runs on one thread a mode and took 55 minutes
+# alone on the machine. Four tops side by side took it past the default
+# time-out of 60 minutes, so the tops wait twice as long.
+patience = 6
+
 # Own behavioural models with the LEF's pins, because the kit's regfile model
 # has other ports and both kit models OR their writes.
 [[macro]]
