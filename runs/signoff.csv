@@ -100,6 +100,8 @@ qau_top-eco2,setup_slack_ns,0.012152
 qau_top-eco2,synth_cells,20730
 qau_top-eco2,timed_endpoints,26232
 qau_top-eco2,wire_length_um,321602
+qau_top_1g2,bench_latency_cycles,10
+qau_top_1g2,bench_round_cycles,1034
 qau_top_1g2,cell_area_um2,5032.77
 qau_top_1g2,core_area_um2,193697
 qau_top_1g2,die_area_um2,198615
@@ -108,6 +110,7 @@ qau_top_1g2,exceptions,11
 qau_top_1g2,hold_slack_ns,0.006312
 qau_top_1g2,max_delays_ns,0.833
 qau_top_1g2,period_ns,0.833
+qau_top_1g2,power_mw,232.874
 qau_top_1g2,setup_slack_ns,0.035937
 qau_top_1g2,synth_cells,20723
 qau_top_1g2,timed_endpoints,26874
