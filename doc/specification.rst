@@ -1195,6 +1195,10 @@ logarithms (at least 5) or by at least 233 against a CQI of 0. An inverted
 bit in the hold value of a saturated violation counter shows only after
 2^32 - 1 events without a clear.
 
+In the grade's top one survives (run G12): the valid of a slice's st stage
+stuck at 1. It is the same case one register later, since the slice drives a
+zero class, zero bytes and no late bit in every cycle without an event.
+
 In a four-state simulation that starts from unknown values, the clear
 sweep's address counter, which has no reset, stays unknown, so the memories
 are never cleared and the data outputs can be unknown. The control outputs
