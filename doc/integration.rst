@@ -295,8 +295,9 @@ Reset sequencing
 ----------------
 
 Both resets are asserted asynchronously, active low, and released through
-synchronizers inside the unit. They may be asserted and released in any
-order and may overlap.
+synchronizers inside the unit. Apart from the rule for power-up in the
+interface specification (section Resets), they may be asserted and released
+in any order and may overlap.
 
 .. list-table::
    :header-rows: 1

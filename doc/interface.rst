@@ -577,7 +577,8 @@ in every cycle.
      - read
      - zero
 
-A write to a counter address, or to any address not in the map, is ignored.
+Bits that the map does not name read as zero, and a write ignores them. A
+write to a counter address, or to any address not in the map, is ignored.
 
 A served-byte counter adds the acked bytes of every ACK of its slice and
 class. A violation counter adds one for every ACK or TENT whose st_late is
@@ -610,8 +611,9 @@ Top
 
 core_rst_n and tmg_rst_n are asserted asynchronously and released through
 two-flop synchronizers. With test_mode high both synchronizers are bypassed,
-so a reset takes effect, and is released, two edges earlier than stated
-below, and a pulse of one cycle reaches the slices as one reset cycle.
+so a reset is released two edges earlier than stated below and takes effect
+at the same edges, and a pulse of one cycle reaches the slices as one reset
+cycle.
 
 A core reset clears the slices, the counters and the curve. The
 synchronizer asserts at once, so alK_valid and gcfg_rvalid are low in every
@@ -628,7 +630,10 @@ A tmg reset clears the slot toggle. A tmg_slot pulse sampled at the third
 tmg_clk edge after the edge at which tmg_rst_n is first sampled high is
 accepted, and one sampled earlier is dropped. tmg_rst_n must stay low for at
 least 8 tmg_clk cycles, with both clocks running. A tmg reset alone never
-creates a slot strobe and does not touch the core_clk logic.
+creates a slot strobe and does not touch the core_clk logic. At power-up,
+tmg_rst_n must be low when tmg_clk starts, or tmg_clk must run for at least
+four cycles before core_rst_n is released, because before its first reset
+the tmg_clk logic can send one slot strobe.
 
 Both resets may overlap in any way, and each may start in any cycle of a
 slot strobe's transfer between the clocks. The strobe is then either
