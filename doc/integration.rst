@@ -137,12 +137,12 @@ revision's slice views and the revision's own constraints. The SDC of an ECO
 revision comes from its patched copy of the sources in
 ``build/REVISION/src/constraints``.
 
-The slice's timing views are written from the layout tool's extraction, and
-the top's from the final SPEF, which comes from the extractor that sign-off
-uses. Both leave out the driving cell of the constraints, because the model
-would otherwise count it into every arc. The SDC files source the sign-off
-command's SDC procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival
-from which the port budgets count. An SoC flow without that command must give
+The timing views of both levels are written from the final SPEF, which the
+final stage writes with the extractor that sign-off uses. Both leave out the
+driving cell of the constraints, because the model would otherwise count it
+into every arc. The SDC files source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival from which the port
+budgets count. An SoC flow without that command must give
 ``at_mean_arrival`` its own definition.
 
 ``make handoff`` copies the sign-off reports of the last ``make signoff``
@@ -244,52 +244,13 @@ across one channel to the east. test_mode must be held low in functional
 operation, and scan_en too.
 
 Sign-off timing is at SS for setup and at SS and FF for hold, with 5% OCV and
-a 10% derate on the SRAM macros, whose views are typical only. Each figure
-below comes from the whole sign-off of its level and revision in run M2,
-one ``make signoff`` over the three revisions (``runs/README.rst``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - revision
-     - setup at SS
-     - hold at FF
-     - run
-   * - slice
-     - base
-     - +53.5 ps
-     - +6.4 ps
-     - M2
-   * - top
-     - base
-     - +19.4 ps
-     - +7.2 ps
-     - M2
-   * - slice
-     - eco1
-     - +44.2 ps
-     - +6.4 ps
-     - M2
-   * - slice
-     - eco2
-     - +44.3 ps
-     - +6.6 ps
-     - M2
-   * - top
-     - eco1
-     - +19.4 ps
-     - +7.2 ps
-     - M2
-   * - top
-     - eco2
-     - +18.5 ps
-     - +7.2 ps
-     - M2
-
-Flat timing across both levels read setup +26.1 ps and hold +6.4 ps at FF on
-the base layouts of M2 (+26.2 ps and +6.6 ps for eco2), with every port
-register within 20.4 ps of the strip's mean arrival against a limit of 45 ps.
+a 10% derate on the SRAM macros, whose views are typical only. The setup and
+hold slack of each level and revision, the flat hold across both levels and
+the port register skew are given in the README's table of targets (section
+Status), from run M4, a whole ``make signoff`` from a clean checkout. In the
+same run, flat timing across both levels read setup +22.0 ps at SS on the
+base layouts, with every port register within 18.5 ps of the strip's mean
+arrival against a limit of 45 ps.
 
 Reset sequencing
 ----------------
@@ -331,9 +292,15 @@ IR run.
 
 The static drop inside the unit is limited to 2.5% per rail, shared as 1.5%
 in the slices and 1.0% at the top. The drop of the SoC grid above the feed
-points is not part of it. The SRAM power behind every figure below rests on
-the typical-only views of the macros, so the power and IR figures are
-estimates.
+points is not part of it. The SRAM power behind the power and IR figures
+rests on the typical-only views of the macros, so both are estimates.
+
+The README's table of targets (section Status) gives the IR drop of every
+revision in run M4: in the slice on the workload and with one bank accessed
+in every cycle, at the top in its sign-off and on its M7 straps with one bank
+accessed in every slice, and the sum of both levels with either top figure
+(``make ir-sum``, ``make ir-straps``). Run M4 gave the following power for
+the base.
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +310,10 @@ estimates.
      - run
    * - power of one slice, workload
      - 26.1 mW
-     - M2
+     - M4
    * - power of the unit, workload
-     - 215.0 mW
-     - M2
-   * - IR drop in the slice, workload
-     - 0.43%
-     - M2
-   * - IR drop in the slice, one bank accessed in every cycle
-     - 1.11% (bank 7)
-     - M2
-   * - IR drop at the top, sign-off
-     - 0.93%
-     - M2
-   * - IR drop on the top's M7 straps, one bank in every slice
-     - 0.97%
-     - M2, ``make ir-straps``
-   * - IR drop of both levels
-     - 2.04% with sign-off's top figure, 1.76% with the straps' figure
-     - M2, ``make ir-sum``
-
-The ECO revisions change these figures by less than 0.1 mW and 0.001 points
-(run M2).
+     - 214.6 mW
+     - M4
 
 Open items
 ----------
