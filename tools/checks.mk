@@ -8,7 +8,7 @@ endif
 SIMULATOR := poppy
 SIMULATOR_THREADS ?= 2
 
-.PHONY: fourstate scan-sim-slice scan-sim-top
+.PHONY: fourstate scan-sim-slice scan-sim-top scan-sim-broken
 
 # four-state run of qau_top from unknown values
 FOURSTATE_DIR ?= $(CHECKS_DIR)/fourstate
@@ -27,37 +27,22 @@ fourstate:
 	  status=$$?; grep -v ': warning: ' $(FOURSTATE_DIR)/run.log | tail -n 24; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FOURSTATE_DIR)/run.log)" = "BENCH PASS" ]
 
-# Scan shift simulation of a placed level. Each level names its netlists (its
-# own and those of the blocks inside it), its chains and its shift clocks.
-# SCAN_SLICE_DIR takes the slice of an ECO revision (build/eco1/qau_slice),
-# which is read from its final database, since its ECO ran after routing.
+# Scan shift simulation of the netlists that are handed off, each level's
+# from its final stage. Each level names its netlists (its own and those of
+# the blocks inside it), its chains and its shift clocks. SCAN_SLICE_DIR
+# takes the slice of another revision (build/eco1/qau_slice) and
+# SCAN_TOP_DIR the top of a grade.
 SCAN_SLICE_DIR ?= $(SLICE)
 SCAN_TOP_DIR ?= $(TOP)
-SCAN_SLICE_STAGE ?= $(if $(filter $(SLICE),$(SCAN_SLICE_DIR)),place,final)
 SCAN_DIR = $(CHECKS_DIR)$(patsubst $(BUILD)%/qau_slice,%,$(SCAN_SLICE_DIR))
 SCAN_CHAINS_qau_slice := 4
 SCAN_CLOCKS_qau_slice := core_clk
-SCAN_NETLISTS_qau_slice ?= $(SCAN_DIR)/scan_qau_slice/netlist.v
+SCAN_NETLISTS_qau_slice ?= $(SCAN_SLICE_DIR)/final.v
 
-# The top's chains run on both clocks and through the slices, whose netlist
-# comes from the slice's placed database.
+# The top's chains run on both clocks and through the slices.
 SCAN_CHAINS_qau_top := 37
 SCAN_CLOCKS_qau_top := core_clk tmg_clk
-SCAN_NETLISTS_qau_top ?= $(SCAN_DIR)/scan_qau_top/netlist.v $(SCAN_DIR)/scan_qau_slice/netlist.v
-
-SCAN_NETLIST_OPTIONS ?= $(LAYOUT_OPTIONS)
-
-define scan_netlist
-	@mkdir -p $(@D)
-	@NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) $(SCAN_NETLIST_OPTIONS) -log $(@D)/netlist.log \
-	  checks/scan_sim_netlist.tcl > /dev/null || { tail -20 $(@D)/netlist.log; exit 1; }
-endef
-
-$(SCAN_DIR)/scan_qau_slice/netlist.v: $(SCAN_SLICE_DIR)/$(SCAN_SLICE_STAGE).odb checks/scan_sim_netlist.tcl
-	$(scan_netlist)
-
-$(SCAN_DIR)/scan_qau_top/netlist.v: $(SCAN_TOP_DIR)/place.odb checks/scan_sim_netlist.tcl
-	$(scan_netlist)
+SCAN_NETLISTS_qau_top ?= $(SCAN_TOP_DIR)/final.v $(SCAN_SLICE_DIR)/final.v
 
 define scan_simulation
 	@$(PYTHON) checks/scan_sim.py --top $(1) --netlist $(SCAN_NETLISTS_$(1)) \
@@ -76,6 +61,25 @@ scan-sim-slice: $(SCAN_NETLISTS_qau_slice) $(CELL_MODELS)
 
 scan-sim-top: $(SCAN_NETLISTS_qau_top) $(CELL_MODELS)
 	$(call scan_simulation,qau_top)
+
+# The slice's simulation once more on a copy of its netlist in which the scan
+# input of its 100th scan flip-flop is tied low, which cuts one chain. The
+# target passes only if that simulation fails.
+SCAN_BROKEN_DIR = $(CHECKS_DIR)/scan_broken
+SCAN_BROKEN_NETLIST = $(SCAN_BROKEN_DIR)/netlist.v
+
+scan-sim-broken: $(SCAN_SLICE_DIR)/final.v $(CELL_MODELS)
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	@awk '/\.SI\(/ && ++cut == 100 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } { print }' $< > $(SCAN_BROKEN_NETLIST)
+	@! cmp -s $< $(SCAN_BROKEN_NETLIST) || { echo "scan: no scan input was cut"; exit 1; }
+	@grep -m 1 -B 4 "SI(1'b0)" $(SCAN_BROKEN_NETLIST)
+	@if $(MAKE) --no-print-directory scan-sim-slice SCAN_NETLISTS_qau_slice=$(SCAN_BROKEN_NETLIST) \
+	  SCAN_DIR=$(SCAN_BROKEN_DIR) > $(SCAN_BROKEN_DIR)/make.log 2>&1; then \
+	  cat $(SCAN_BROKEN_DIR)/make.log; echo "SCAN CUT MISSED: the simulation passed a cut chain"; exit 1; \
+	fi
+	@cat $(SCAN_BROKEN_DIR)/make.log
+	@grep -q '^SCAN FAIL' $(SCAN_BROKEN_DIR)/scan_qau_slice/run.log
+	@echo "SCAN CUT FOUND"
 
 # Flat timing of the top with every slice copy, and the clock arrivals across
 # the levels, in one session for each mode and corner. The routed levels come
