@@ -32,7 +32,7 @@ $(foreach run,$(SIGNOFF_BANK_RUNS),$(eval SIGNOFF_ARGS_$(run) := signoff/qau_$(r
 
 # The project's own scripts, after a revision's runs. Flat timing and the IR
 # sum read the runs above.
-SIGNOFF_SCRIPTS_base := scan-sim-slice scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
+SIGNOFF_SCRIPTS_base := scan-sim-slice scan-sim-broken scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
 
 # An ECO revision's runs and scripts go under its name. Its bank runs take
 # the revision's settings, and its scripts read its slice, its RTL and its
@@ -78,8 +78,8 @@ SIGNOFF_SCRIPTS_$(1) := $(addprefix $(1)/,equiv-slice equiv-top scan-sim-slice s
   vt-mix-top fourstate flat-timing ir-sum ir-straps)
 SIGNOFF_MAKE_$(1)/equiv-slice := equiv-$(1)-slice
 SIGNOFF_MAKE_$(1)/equiv-top := equiv-$(1)-top
-SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place
-SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice SCAN_SLICE_STAGE=place \
+SIGNOFF_MAKE_$(1)/scan-sim-slice := scan-sim-slice SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice
+SIGNOFF_MAKE_$(1)/scan-sim-top := scan-sim-top SCAN_SLICE_DIR=$(BUILD)/$(1)/qau_slice \
   SCAN_TOP_DIR=$(BUILD)/$(1)/qau_top
 SIGNOFF_MAKE_$(1)/vt-mix-slice := vt-mix-slice VT_MIX_SLICE_DEF=$(BUILD)/$(1)/qau_slice/final.def
 SIGNOFF_MAKE_$(1)/vt-mix-top := vt-mix-top VT_MIX_TOP_DEF=$(BUILD)/$(1)/qau_top/final.def

@@ -1214,7 +1214,8 @@ Our own checks cover what sign-off does not measure.
    * - check
      - what it holds
    * - scan shift simulation
-     - a pattern shifts through each chain of both levels
+     - a pattern shifts through each chain of the final netlists of both
+       levels, and fails on the slice's with one chain cut
    * - four-state simulation
      - no control output is unknown after reset
    * - flat timing
