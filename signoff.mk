@@ -13,17 +13,19 @@ SIGNOFF_GRADES = $(filter $(GRADES),$(REVISIONS))
 
 # Runs of the sign-off command. Each revision is a lane of its own, and the
 # lanes run side by side (signoff-lane-REV). Within a lane the slice's whole
-# run comes first, then the slice's runs of its bank workloads, one for each
-# signoff/qau_slice_bank*.toml, then the top's whole run and the project's
-# scripts. The bank runs judge power and IR drop alone, so their best
-# verdict is SIGNOFF PARTIAL, and they pass when every check that they ran
-# passed. They go SIGNOFF_BANK_JOBS at a time, each on SIGNOFF_BANK_CORES,
-# under the name PREFIX/slice_banks in the lists below. A top's run spends
-# most of its hour in a timing audit on one thread, so four lanes of
-# SIGNOFF_CORES = 4 keep the machine busy without oversubscribing it.
+# run comes first, then the slice's runs of its workload windows, one for
+# each signoff/qau_slice_bank*.toml (one bank accessed in every cycle) and
+# signoff/qau_slice_reset.toml (the clear sweep of a core reset), then the
+# top's whole run and the project's scripts. The window runs judge power and
+# IR drop alone, so their best verdict is SIGNOFF PARTIAL, and they pass when
+# every check that they ran passed. They go SIGNOFF_BANK_JOBS at a time, each
+# on SIGNOFF_BANK_CORES, under the name PREFIX/slice_banks in the lists
+# below. A top's run spends most of its hour in a timing audit on one thread,
+# so four lanes of SIGNOFF_CORES = 4 keep the machine busy without
+# oversubscribing it.
 SIGNOFF_BANK_CORES ?= 1
 SIGNOFF_BANK_JOBS ?= 4
-SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml))
+SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml signoff/qau_slice_reset.toml))
 SIGNOFF_RUNS_base := slice_full $(if $(SIGNOFF_BANK_RUNS),slice_banks) top_full
 SIGNOFF_BANK_GROUP_slice_banks := $(SIGNOFF_BANK_RUNS)
 SIGNOFF_ARGS_slice_full := signoff/qau_slice.toml
@@ -34,7 +36,7 @@ $(foreach run,$(SIGNOFF_BANK_RUNS),$(eval SIGNOFF_ARGS_$(run) := signoff/qau_$(r
 # sum read the runs above.
 SIGNOFF_SCRIPTS_base := scan-sim-slice scan-sim-broken scan-sim-top vt-mix-slice vt-mix-top fourstate flat-timing ir-sum ir-straps
 
-# An ECO revision's runs and scripts go under its name. Its bank runs take
+# An ECO revision's runs and scripts go under its name. Its window runs take
 # the revision's settings, and its scripts read its slice, its RTL and its
 # runs. The top's own layout is the base's, so its Vt mix is not run again.
 define signoff_revision
@@ -70,7 +72,7 @@ SIGNOFF_RUNS_$(1) := $(1)/slice_full $(if $(SIGNOFF_BANK_RUNS),$(1)/slice_banks)
 SIGNOFF_BANK_GROUP_$(1)/slice_banks := $(addprefix $(1)/,$(SIGNOFF_BANK_RUNS))
 SIGNOFF_ARGS_$(1)/slice_full := signoff/qau_slice_$(1).toml
 SIGNOFF_ARGS_$(1)/top_full := signoff/qau_top_$(1).toml
-# The bank windows of the bank_hot run are times, so the grade has its own.
+# The windows of the bank_hot run are times, so the grade has its own.
 $(foreach run,$(SIGNOFF_BANK_RUNS),
 SIGNOFF_ARGS_$(1)/$(run) := signoff/qau_$(subst slice_,slice_$(1)_,$(run)).toml --only power,ir)
 
@@ -153,7 +155,7 @@ define signoff_run
 
 endef
 
-# a revision's bank runs, side by side in two waves
+# a revision's window runs, side by side in two waves
 define signoff_banks
 	@echo "sign-off runs $(1), side by side"
 	@mkdir -p $(sort $(dir $(addprefix $(SIGNOFF_DIR)/,$(1))))

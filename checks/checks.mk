@@ -30,10 +30,10 @@ $(CELL_MODELS): $(CELL_LIBS)
 	  -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # Static IR drop of both levels added up, rail by rail, with the slice's main
-# run and its runs with one bank at a time
-IR_BANKS := 0 1 2 3 4 5 6 7
+# run, its runs with one bank at a time and its run in a core reset
+IR_WINDOWS := bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 reset
 IR_TOP_RUN ?= $(BUILD)/signoff/top_full
-IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(foreach bank,$(IR_BANKS),$(BUILD)/signoff/slice_bank$(bank))
+IR_SLICE_RUNS ?= $(BUILD)/signoff/slice_full $(foreach window,$(IR_WINDOWS),$(BUILD)/signoff/slice_$(window))
 IR_SLICE_POWER_RUN ?= $(BUILD)/signoff/slice_full
 # limits and layout of the level pair, the base's unless a grade names its own
 IR_TOP_LIMITS ?= signoff/qau_top.limits.toml

@@ -1,4 +1,4 @@
-# The slice of the 1.2 GHz grade, shared by its main run and its one-bank IR runs
+# The slice of the 1.2 GHz grade, shared by its main run and its window IR runs
 include = ["signoff/qau_slice_1g2.limits.toml", "signoff/qau_slice_1g2_feed.toml", "signoff/qau_slice_ports.toml"]
 design = "build/1g2/src/designs/qau_slice.json"
 

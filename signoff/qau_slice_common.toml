@@ -1,4 +1,4 @@
-# The slice's sign-off settings, shared by its main run and its one-bank IR run
+# The slice's sign-off settings, shared by its main run and its window IR runs
 include = ["signoff/qau_slice.limits.toml", "signoff/qau_slice_feed.toml", "signoff/qau_slice_ports.toml"]
 design = "designs/qau_slice.json"
 

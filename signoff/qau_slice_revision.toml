@@ -1,4 +1,4 @@
-# An ECO revision's slice, shared by its main run and its one-bank IR runs
+# An ECO revision's slice, shared by its main run and its window IR runs
 include = ["signoff/qau_slice.limits.toml", "signoff/qau_slice_feed.toml", "signoff/qau_slice_ports.toml"]
 design = "build/$revision/src/designs/qau_slice.json"
 
