@@ -150,8 +150,8 @@ budgets count. An SoC flow without that command must give
 revisions). A report that is not there is listed in the folder's
 ``MISSING.txt``, and the target fails once everything else is gathered. A
 folder without ``MISSING.txt`` holds every report that the level needs. These
-are the whole run, for the slice also the eight bank runs of power and IR
-drop, and the logs of the project's scripts, of which those that read both
+are the whole run, for the slice also the eight bank runs and the reset run
+of power and IR drop, and the logs of the project's scripts, of which those that read both
 levels go with the top.
 
 Timing views and modes

@@ -625,6 +625,15 @@ alike, so the top's run, which reads each slice's power from its abstract,
 does not change with the bank, and ``make ir-sum`` adds the top's drop to
 that of every slice run.
 
+A core reset clears the memories with a sweep that writes all 16 bank macros
+and all 4 QoS macros in each cycle, for as long as core_rst_n is low, and an
+SoC may hold the unit in reset for a long time (through boot, for example).
+The opening reset of the bank_hot run, 300 cycles with the sweep running,
+therefore gives one more static IR run of the slice
+(``signoff/qau_slice_reset.toml``), held to the same limits. Its current is
+spread over all the macros of the slice, and ``make ir-straps`` places it
+under every slice at once.
+
 Port budgets
 ------------
 
