@@ -20,9 +20,7 @@ SIGNOFF_GRADES = $(filter $(GRADES),$(REVISIONS))
 # IR drop alone, so their best verdict is SIGNOFF PARTIAL, and they pass when
 # every check that they ran passed. They go SIGNOFF_BANK_JOBS at a time, each
 # on SIGNOFF_BANK_CORES, under the name PREFIX/slice_banks in the lists
-# below. A top's run spends most of its hour in a timing audit on one thread,
-# so four lanes of SIGNOFF_CORES = 4 keep the machine busy without
-# oversubscribing it.
+# below. The slices' runs take SIGNOFF_CORES each.
 SIGNOFF_BANK_CORES ?= 1
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_BANK_RUNS := $(patsubst signoff/qau_%.toml,%,$(wildcard signoff/qau_slice_bank*.toml signoff/qau_slice_reset.toml))
@@ -147,11 +145,31 @@ for run in $(1); do \
 done >> $(SIGNOFF_SUMMARY)
 endef
 
+# At most SIGNOFF_TOP_JOBS tops run at once, each on SIGNOFF_TOP_CORES. Four
+# tops side by side slowed every deck check and constraint audit past its
+# time-out. A lane waits for a free slot, a folder that it makes and removes.
+SIGNOFF_TOP_JOBS ?= 2
+SIGNOFF_TOP_CORES ?= 7
+SIGNOFF_SLOTS = $(SIGNOFF_DIR)/top_slots
+
+define signoff_slot_wait
+mkdir -p $(SIGNOFF_SLOTS); slot=; \
+while [ -z "$$slot" ]; do \
+  for number in $$(seq $(SIGNOFF_TOP_JOBS)); do \
+    if mkdir $(SIGNOFF_SLOTS)/$$number 2>/dev/null; then slot=$$number; break; fi; \
+  done; \
+  [ -n "$$slot" ] || sleep 20; \
+done; \
+echo "$(1) takes slot $$slot at $$(date +%H:%M)"
+endef
+
 # one whole run
 define signoff_run
 	@echo "sign-off run $(1)"
 	$(if $(findstring /,$(1)),@mkdir -p $(dir $(SIGNOFF_DIR)/$(1)))
-	@$(call signoff_command,$(1),$(SIGNOFF_CORES)); $(call signoff_results,$(1))
+	@$(if $(filter %top_full,$(1)),$(call signoff_slot_wait,$(1)); \
+	  $(call signoff_command,$(1),$(SIGNOFF_TOP_CORES)); rmdir $(SIGNOFF_SLOTS)/$$slot; \
+	  ,$(call signoff_command,$(1),$(SIGNOFF_CORES));) $(call signoff_results,$(1))
 
 endef
 
@@ -200,7 +218,8 @@ signoff:
 	$(MAKE) --no-print-directory $(strip $(if $(filter base,$(REVISIONS)),slice top) \
 	  $(addsuffix -layout,$(SIGNOFF_ECO_REVISIONS)) $(SIGNOFF_GRADES)) $(CELL_MODELS)
 	@mkdir -p $(SIGNOFF_DIR)/scripts
-	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_DIR)/lane_*.txt
+	@rm -rf $(SIGNOFF_SUMMARY) $(SIGNOFF_DIR)/lane_*.txt $(SIGNOFF_SLOTS)
+	@mkdir -p $(SIGNOFF_SLOTS)
 	@$(foreach revision,$(REVISIONS),( $(MAKE) --no-print-directory signoff-lane-$(revision) \
 	  SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/lane_$(revision).txt > $(SIGNOFF_DIR)/lane_$(revision).log 2>&1; \
 	  echo "lane $(revision) ended at $$(date +%H:%M)" >> $(SIGNOFF_DIR)/lane_$(revision).log ) & ) wait
