@@ -29,15 +29,16 @@ change only cells inside the slices.
        (``eco/eco1.patch``)
      - no change of pins or constraints. The rounding cells sit on the
        update loop inside the slice, which no port arc crosses, so the port
-       arcs of the slice's views move by less than 0.1 ps. Only the minimum
-       period of core_clk in the slice's SS view grows, by 13.5 ps to
-       876 ps.
+       arcs of the slice's views move by at most 0.01 ps. Only the minimum
+       period of core_clk in the slice's SS view grows, by 8.9 ps to
+       865.4 ps (views of run M7).
    * - eco2
      - eco1 and a sticky delay-budget violation flag in each slice
        (``eco/eco2.patch``)
      - bit 0 of every QOS_RSP record carries the flag of its slice and now
        switches. The ``st_late`` clock-to-output of the slice grows by
-       9.9 ps in the SS view.
+       11.1 ps in the SS view (the largest entry of its tables, views of
+       run M7).
 
 ECO 1 makes the slot decay of a channel's averaged rate one larger whenever
 the bit below the averaging shift is set. For example, an average of 6 at a
@@ -299,21 +300,43 @@ The README's table of targets (section Status) gives the IR drop of every
 revision in run M4: in the slice on the workload and with one bank accessed
 in every cycle, at the top in its sign-off and on its M7 straps with one bank
 accessed in every slice, and the sum of both levels with either top figure
-(``make ir-sum``, ``make ir-straps``). Run M4 gave the following power for
-the base.
+(``make ir-sum``, ``make ir-straps``).
+
+A core reset is a state of its own, and an SoC may hold the unit in it for a
+long time. While core_rst_n is low, every slice writes all 16 bank macros and
+all 4 QoS macros in each cycle to clear them, so the unit then draws well
+over twice its workload power. The table gives the three states for the
+base. The strap figures place the current of one slice run under all eight
+slices at once. The sum with sign-off's top figure adds the top's drop on the
+workload, so for the top's share in a bank window or in reset the strap
+figure is the one to read.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - run
-   * - power of one slice, workload
+     - workload
+     - one bank accessed in every cycle
+     - core reset
+   * - power of one slice
      - 26.1 mW
-     - M4
-   * - power of the unit, workload
+     -
+     - 63.6 mW
+   * - power of the unit
      - 214.6 mW
-     - M4
+     -
+     - about 515 mW (eight slices and the strip's workload power)
+   * - IR drop in the slice, worst rail
+     - 0.43%
+     - 1.11% (bank 7)
+     - 0.85% (VSS)
+   * - IR drop on the top's M7 straps, worst rail
+     -
+     - 0.97%
+     - 0.65% (VSS, estimate)
+
+The workload and bank figures come from run M4 and the reset figures from
+run W1.
 
 Open items
 ----------
