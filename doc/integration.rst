@@ -248,7 +248,7 @@ Sign-off timing is at SS for setup and at SS and FF for hold, with 5% OCV and
 a 10% derate on the SRAM macros, whose views are typical only. The setup and
 hold slack of each level and revision, the flat hold across both levels and
 the port register skew are given in the README's table of targets (section
-Status), from run M4, a whole ``make signoff`` from a clean checkout. In the
+Status), from run M7, a whole ``make signoff`` from a clean checkout. In the
 same run, flat timing across both levels read setup +22.0 ps at SS on the
 base layouts, with every port register within 18.5 ps of the strip's mean
 arrival against a limit of 45 ps.
@@ -297,10 +297,11 @@ points is not part of it. The SRAM power behind the power and IR figures
 rests on the typical-only views of the macros, so both are estimates.
 
 The README's table of targets (section Status) gives the IR drop of every
-revision in run M4: in the slice on the workload and with one bank accessed
-in every cycle, at the top in its sign-off and on its M7 straps with one bank
-accessed in every slice, and the sum of both levels with either top figure
-(``make ir-sum``, ``make ir-straps``).
+revision in run M7: in the slice on the workload, with one bank accessed in
+every cycle and in a core reset, at the top in its sign-off and on its M7
+straps with one bank accessed in every slice and with every slice in reset,
+and the sum of both levels with either top figure (``make ir-sum``,
+``make ir-straps``).
 
 A core reset is a state of its own, and an SoC may hold the unit in it for a
 long time. While core_rst_n is low, every slice writes all 16 bank macros and
@@ -333,10 +334,9 @@ figure is the one to read.
    * - IR drop on the top's M7 straps, worst rail
      -
      - 0.97%
-     - 0.65% (VSS, estimate)
+     - 0.65% (VSS)
 
-The workload and bank figures come from run M4 and the reset figures from
-run W1.
+All figures of the table come from run M7.
 
 Open items
 ----------
